@@ -170,12 +170,16 @@ module pru_bank_arb #(
 
   // tag srams
   wire g_read = g_new;
-  wire [7:0] read_set = g_flush ? flush_window[8:1] : (g_p1 ? p1_window[8:1] : p0_window[8:1]);
   wire [3:0] fill_hot = 4'd1 << fill_way;
+
+  // the address follows the candidates rather than the grants, since it
+  // matters only when the enable is set and that grant then matches it
+  wire pick_p1 = ok_p1 & (~ok_p0 | port_turn);
+  wire [7:0] read_set = ok_flush ? flush_window[8:1] : (pick_p1 ? p1_window[8:1] : p0_window[8:1]);
 
   assign tag_ce = ~clear_done ? 4'hf : (g_fill ? fill_hot : {4{g_read}});
   assign tag_we = ~clear_done ? 4'hf : (g_fill ? fill_hot : 4'h0);
-  assign tag_addr = ~clear_done ? clear_addr : (g_fill ? fill_window[8:1] : read_set);
+  assign tag_addr = ~clear_done ? clear_addr : (ok_fill ? fill_window[8:1] : read_set);
   assign tag_wdata = (~clear_done | ~g_fill) ? 32'd0 : {24'd0, 1'b1, fill_window[15:9]};
 
   // flush set check for the next cycle

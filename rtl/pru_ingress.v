@@ -28,6 +28,7 @@ module pru_ingress (
   reg [1:0]  hold_slot;
   reg [1:0]  alloc_ptr;
   reg [1:0]  issue_ptr;
+  reg [3:0]  issue_hot;
   reg [3:0]  busy;
   reg [3:0]  beat2;
   reg [3:0]  issued;
@@ -58,7 +59,7 @@ module pru_ingress (
 
       assign beat1_we[s] = (start_new | restart) & (first_slot == s);
       assign beat2_we[s] = second & (hold_slot == s);
-      assign grant_hot[s] = req_grant & (issue_ptr == s);
+      assign grant_hot[s] = req_grant & issue_hot[s];
       assign cancel_hot[s] = cancel_valid & (cancel_slot == s);
 
       pru_clock_gate u_beat1_gate (
@@ -118,6 +119,7 @@ module pru_ingress (
       hold_slot <= 2'd0;
       alloc_ptr <= 2'd0;
       issue_ptr <= 2'd0;
+      issue_hot <= 4'd1;
     end else begin
       if (start_new | restart) begin
         expect_second <= 1'b1;
@@ -130,8 +132,10 @@ module pru_ingress (
       end
       if (cancel_valid) begin
         issue_ptr <= cancel_slot;
+        issue_hot <= 4'd1 << cancel_slot;
       end else if (req_grant) begin
         issue_ptr <= issue_ptr + 2'd1;
+        issue_hot <= {issue_hot[2:0], issue_hot[3]};
       end
     end
   end
@@ -157,9 +161,23 @@ module pru_ingress (
   assign ing_ready = ready_q & accept_enable & rst_n;
 
   // oldest slot not yet issued
-  assign req_valid = busy[issue_ptr] & ~issued[issue_ptr] & (beat2[issue_ptr] | ~cancelled[issue_ptr]);
-  assign req_window = window[issue_ptr];
-  assign req_tag = tag[issue_ptr];
+  // the pointer is also kept one-hot, so each request field is an and-or
+  // of registers rather than a decode and a mux
+  reg [15:0] head_window;
+  reg [15:0] head_tag;
+  always @* begin : select_head
+    integer i;
+    head_window = 16'd0;
+    head_tag = 16'd0;
+    for (i = 0; i < 4; i = i + 1) begin
+      head_window = head_window | (issue_hot[i] ? window[i] : 16'd0);
+      head_tag = head_tag | (issue_hot[i] ? tag[i] : 16'd0);
+    end
+  end
+
+  assign req_valid = |(issue_hot & busy & ~issued & (beat2 | ~cancelled));
+  assign req_window = head_window;
+  assign req_tag = head_tag;
   assign req_slot = issue_ptr;
 
   assign slot_beat2 = beat2;
