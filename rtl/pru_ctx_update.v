@@ -116,6 +116,23 @@ module pru_ctx_update #(
     end
   endfunction
 
+  // increment with a parallel-prefix carry
+  function [31:0] inc32;
+    input [31:0] a;
+    reg   [31:0] ones;
+    integer i;
+    integer span;
+    begin
+      ones = a;
+      for (span = 1; span < 32; span = span * 2) begin
+        for (i = 31; i >= span; i = i - 1) begin
+          ones[i] = ones[i] & ones[i - span];
+        end
+      end
+      inc32 = a ^ {ones[30:0], 1'b1};
+    end
+  endfunction
+
   // write queue state
   reg  [7:0]   q_valid;
   reg  [7:0]   q_set [0:7];
@@ -228,7 +245,8 @@ module pru_ctx_update #(
   wire [15:0] consumed_next = consumed + 16'd1;
   // carry select on the upper base bits keeps the FIFO address to a 16-bit add
   wire [16:0] slot_low = add16(base[15:0], offset);
-  wire [29:0] base_up = base[45:16] + 30'd1;
+  wire [31:0] base_up_wide = inc32({2'd0, base[45:16]});
+  wire [29:0] base_up = base_up_wide[29:0];
   wire [45:0] slot_address = {slot_low[16] ? base_up : base[45:16], slot_low[15:0]};
 
   wire [127:0] acked = {s5_context[127:123], 1'b1, 2'd0, consumed_next, offset_next, s5_context[87:0]};
@@ -257,7 +275,13 @@ module pru_ctx_update #(
 
   // egress descriptor
   wire [16:0] back_low = add16({2'd0, ctx_base[19:6]}, {2'd0, s5_victim[15:2]});
-  wire [31:0] ctx_base_up = ctx_base[51:20] + 32'd1;
+  // the context table base changes only while the unit is disabled, so its
+  // upper half plus one is kept in a register
+  reg [31:0] ctx_base_up;
+  always @(posedge clk) begin
+    ctx_base_up <= inc32(ctx_base[51:20]);
+  end
+
   wire [51:0] back_address = {back_low[14] ? ctx_base_up : ctx_base[51:20], back_low[13:0], ctx_base[5:0]};
   // push_may does not wait for the credit check, so egress can steer its
   // payload select before the check settles
