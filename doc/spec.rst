@@ -127,10 +127,12 @@ a paste's first beat, and cycle ``n`` runs from edge ``E(n-1)`` to ``En``.
      - Work, registered at the closing edge
    * - 1
      - Header decode. The bank arbiter picks one request, fill first, then
-       replay, then flush, then the ports in round robin, and issues it only
-       if the issue rule holds. It drives the tag SRAM address and enable (a
-       read of all four ways, or for a fill a write of one way). The second
-       beat of a back-to-back paste is taken at ``E1``.
+       replay, then flush, then the ports in turn, and issues it only if the
+       issue rule holds. A port keeps its turn while it waits for a place in
+       its response queue. The tag SRAM address and enable follow the
+       requests rather than the grant: all four ways are read for a waiting
+       flush or port request, granted or not, and a fill writes one way. The
+       second beat of a back-to-back paste is taken at ``E1``.
    * - 2
      - Tag SRAM access. At ``E2`` the four tag words are registered, together
        with ``win_match[e]`` and ``set_match[e]`` for every miss entry ``e``,

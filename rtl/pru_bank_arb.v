@@ -127,19 +127,26 @@ module pru_bank_arb #(
 
   wire ok_fill = fill_valid & avail_ctxq;
   wire ok_replay = replay_valid & avail_egress & avail_ctxq & (replay_flush | (replay_rsp & avail_rdp));
-  wire ok_flush = flush_valid & flush_seen & (flush_window[0] == BANK_BIT) & avail_new & ~flush_full_q;
-  wire ok_p0 = p0_valid & ~p0_hold & (p0_window[0] == BANK_BIT) & avail_new & avail_rsp0;
-  wire ok_p1 = p1_valid & ~p1_hold & (p1_window[0] == BANK_BIT) & avail_new & avail_rsp1;
+  wire want_flush = flush_valid & flush_seen & (flush_window[0] == BANK_BIT) & ~flush_full_q;
+  wire want_p0 = p0_valid & ~p0_hold & (p0_window[0] == BANK_BIT);
+  wire want_p1 = p1_valid & ~p1_hold & (p1_window[0] == BANK_BIT);
+  wire ok_flush = want_flush & avail_new;
+  wire ok_p0 = want_p0 & avail_new & avail_rsp0;
+  wire ok_p1 = want_p1 & avail_new & avail_rsp1;
 
   // fill, replay, flush, then the ports in turn
+  // the turn goes by the requests alone, so a port whose response queue is
+  // full keeps its turn; the tag address then waits on no reservation
+  // count, which in bank 1 hangs on bank 0's grant
   reg port_turn;
   wire serving = clear_done;
   wire above_ports = ok_fill | ok_replay | ok_flush;
+  wire pick_p1 = want_p1 & (~want_p0 | port_turn);
   wire g_fill = serving & ok_fill;
   wire g_replay = serving & ok_replay & ~ok_fill;
   wire g_flush = serving & ok_flush & ~ok_fill & ~ok_replay;
-  wire g_p0 = serving & ok_p0 & ~above_ports & (~ok_p1 | ~port_turn);
-  wire g_p1 = serving & ok_p1 & ~above_ports & (~ok_p0 | port_turn);
+  wire g_p0 = serving & ok_p0 & ~above_ports & ~pick_p1;
+  wire g_p1 = serving & ok_p1 & ~above_ports & pick_p1;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -169,15 +176,15 @@ module pru_bank_arb #(
   assign take[6] = replay_paste;
 
   // tag srams
-  wire g_read = g_new;
   wire [3:0] fill_hot = 4'd1 << fill_way;
 
-  // the address follows the candidates rather than the grants, since it
-  // matters only when the enable is set and that grant then matches it
-  wire pick_p1 = ok_p1 & (~ok_p0 | port_turn);
-  wire [7:0] read_set = ok_flush ? flush_window[8:1] : (pick_p1 ? p1_window[8:1] : p0_window[8:1]);
+  // the address follows the requests rather than the grants, and a read is
+  // made for any request, granted or not, since a read that no lookup
+  // follows is harmless; only a fill's write waits on its grant
+  wire read_any = want_flush | want_p0 | want_p1;
+  wire [7:0] read_set = want_flush ? flush_window[8:1] : (pick_p1 ? p1_window[8:1] : p0_window[8:1]);
 
-  assign tag_ce = ~clear_done ? 4'hf : (g_fill ? fill_hot : {4{g_read}});
+  assign tag_ce = ~clear_done ? 4'hf : (ok_fill ? fill_hot : {4{read_any}});
   assign tag_we = ~clear_done ? 4'hf : (g_fill ? fill_hot : 4'h0);
   assign tag_addr = ~clear_done ? clear_addr : (ok_fill ? fill_window[8:1] : read_set);
   assign tag_wdata = (~clear_done | ~g_fill) ? 32'd0 : {24'd0, 1'b1, fill_window[15:9]};
