@@ -254,7 +254,9 @@ second bank (whose grant the issue counters would count first), no sender
 response queue, no ingress data queue and no gap between the two beats of a
 paste. With two miss entries and two ways, a set with every way reserved
 cannot occur, so the hold on a full set is checked only in the form that
-counts lookups in flight. Victim choice, the order of replays between
+counts lookups in flight. The model holds such a request in C1, while the RTL
+cancels a port paste in cycle 2 and issues nothing more from its port in that
+cycle, so the model does not cover the cancel itself. Victim choice, the order of replays between
 entries, and the order of ports and flushes in C1 are left free, which covers
 the round-robin pointers. Neither model checks fairness: a paste can wait as
 long as other requests win arbitration.
