@@ -269,7 +269,6 @@ module pru_lookup #(
   // context read or forward
   wire s4_hold = s4_valid & ((s4_act == A_HIT) | (s4_act == A_FILL));
   wire [1:0] read_way = is_replay ? s3_way : (act_miss ? victim_way : hit_way);
-  wire need_read = s3_valid & ((act == A_HIT) | act_falloc | (act == A_REARM) | (act_miss & victim_valid));
 
   reg [3:0] near_c4;
   reg [3:0] near_c5;
