@@ -49,7 +49,7 @@ Module                        Count  Function
 ``pru_apb``                   1      APB slave in ``pclk``, crossing into ``clk``,
                                      registers.
 ``pru_sram_256x32`` etc.      21     Wrappers of the four macro types.
-``pru_clock_gate``            177    Wrapper of ``ICGx1_ASAP7_75t_R``.
+``pru_clock_gate``            178    Wrapper of ``ICGx1_ASAP7_75t_R``.
 ``pru_sync``                         Two-flop synchronizer with asynchronous clear.
 ``pru_reset_sync``            3      Reset synchronizer, asserted asynchronously.
 ============================  =====  =====================================================
@@ -613,9 +613,10 @@ is not balanced against the others. In ``shift`` both clocks run at 100 MHz,
 off. In ``func`` both are 0 and ``scan_out`` is gated to 0 by ``test_mode``.
 
 Clock gates (``pru_clock_gate`` around ``ICGx1_ASAP7_75t_R``) are placed on
-wide registers with a common enable: each beat of each data-queue slot, the
-replay data places, the W data register, the egress descriptors, the
-write-queue entries, the fill-queue entries and the fields of each pending
+wide registers with a common enable: each beat of each data-queue slot (the
+first with its header fields), the replay data places, the W data register
+and its skid register, the egress descriptors, the write-queue entries, the
+fill-queue entries and the fields of each pending
 entry. ``test_mode`` drives the gates' test enable, so every gate is open in
 ``shift``.
 

@@ -201,6 +201,7 @@ module pru_ctx_update #(
   reg [15:0]  s5_victim;
   reg [127:0] s5_context;
   reg [7:0]   s5_slot_hot;
+  reg         s5_may_push;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -223,6 +224,7 @@ module pru_ctx_update #(
     s5_victim <= s4_victim;
     s5_context <= context4;
     s5_slot_hot <= ((s4_kind == K_PORT) & (s4_act == A_HIT)) ? (8'd1 << {s4_port, s4_slot}) : 8'd0;
+    s5_may_push <= s4_valid & ((s4_act == A_HIT) | (((s4_act == A_MISS) | (s4_act == A_FALLOC) | (s4_act == A_REARM)) & s4_vic_valid));
   end
 
   // cycle 5: credit and fault check
@@ -283,9 +285,10 @@ module pru_ctx_update #(
   end
 
   wire [51:0] back_address = {back_low[14] ? ctx_base_up : ctx_base[51:20], back_low[13:0], ctx_base[5:0]};
-  // push_may does not wait for the credit check, so egress can steer its
-  // payload select before the check settles
-  assign push_may = s5_valid & (s5_hit | (s5_victim_read & s5_vic_valid & dirty));
+  // push_may is registered from cycle 4 and leaves out the dirty bit, so
+  // egress steers its payload select from a flop; a clean victim that is
+  // not pushed only sends bank 1's push of that cycle through the queue
+  assign push_may = s5_may_push;
   assign push_valid = ack | write_back;
   assign push_kind = write_back ? E_WB : (from_port ? E_SLOT : E_PLACE);
   assign push_addr = write_back ? back_address : {slot_address, 6'd0};

@@ -294,7 +294,8 @@ module pru_egress #(
 
   wire b_fire = wr_bvalid & wr_bready;
 
-  // registered B stage, so the response inputs reach only flops
+  // registered B stage, so the response inputs reach only flops; the fields
+  // are taken every cycle since they are used only while held
   reg       b_held;
   reg [3:0] b_id;
   reg [1:0] b_resp;
@@ -308,10 +309,8 @@ module pru_egress #(
   end
 
   always @(posedge clk) begin
-    if (b_fire) begin
-      b_id <= wr_bid;
-      b_resp <= wr_bresp;
-    end
+    b_id <= wr_bid;
+    b_resp <= wr_bresp;
   end
 
   wire b_back = b_held & (b_id == 4'd1);

@@ -167,7 +167,8 @@ module pru_fetch #(
 
   // registered R stage
   // a beat is first held in its own register, so the inputs reach only
-  // flops; the ready flop counts that register as a fill-queue place
+  // flops; the ready flop counts that register as a fill-queue place, and
+  // the fields are taken every cycle since they are used only while held
   reg         r_ready_q;
   reg         r_held;
   reg [5:0]   r_id;
@@ -186,11 +187,9 @@ module pru_fetch #(
   end
 
   always @(posedge clk) begin
-    if (r_fire) begin
-      r_id <= rd_rid;
-      r_resp <= rd_rresp;
-      r_data <= rd_rdata;
-    end
+    r_id <= rd_rid;
+    r_resp <= rd_rresp;
+    r_data <= rd_rdata;
   end
 
   wire [15:0] r_window = entry_window[16*r_id +: 16];

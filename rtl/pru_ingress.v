@@ -76,19 +76,16 @@ module pru_ingress (
         .gclk    (beat2_gclk)
       );
 
+      // the header fields share the first beat's gate, so the handshake
+      // reaches only the gate enables
       always @(posedge beat1_gclk) begin
         beat1_data <= ing_data;
+        window[s] <= ing_hdr[15:0];
+        tag[s] <= ing_hdr[31:16];
       end
 
       always @(posedge beat2_gclk) begin
         beat2_data <= ing_data;
-      end
-
-      always @(posedge clk) begin
-        if (beat1_we[s]) begin
-          window[s] <= ing_hdr[15:0];
-          tag[s] <= ing_hdr[31:16];
-        end
       end
 
       assign slot_data[512*s +: 512] = {beat2_data, beat1_data};
