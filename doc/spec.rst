@@ -49,7 +49,7 @@ Module                        Count  Function
 ``pru_apb``                   1      APB slave in ``pclk``, crossing into ``clk``,
                                      registers.
 ``pru_sram_256x32`` etc.      21     Wrappers of the four macro types.
-``pru_clock_gate``            177    Wrapper of ``ICGx1_ASAP7_75t_R``.
+``pru_clock_gate``            178    Wrapper of ``ICGx1_ASAP7_75t_R``.
 ``pru_sync``                         Two-flop synchronizer with asynchronous clear.
 ``pru_reset_sync``            3      Reset synchronizer, asserted asynchronously.
 ============================  =====  =====================================================
@@ -127,17 +127,20 @@ a paste's first beat, and cycle ``n`` runs from edge ``E(n-1)`` to ``En``.
      - Work, registered at the closing edge
    * - 1
      - Header decode. The bank arbiter picks one request, fill first, then
-       replay, then flush, then the ports in round robin, and issues it only
-       if the issue rule holds. It drives the tag SRAM address and enable (a
-       read of all four ways, or for a fill a write of one way). The second
-       beat of a back-to-back paste is taken at ``E1``.
+       replay, then flush, then the ports in turn, and issues it only if the
+       issue rule holds. A port keeps its turn while it waits for a place in
+       its response queue. The tag SRAM address and enable follow the
+       requests rather than the grant: all four ways are read for a waiting
+       flush or port request, granted or not, and a fill writes one way. The
+       second beat of a back-to-back paste is taken at ``E1``.
    * - 2
      - Tag SRAM access. At ``E2`` the four tag words are registered, together
        with ``win_match[e]`` and ``set_match[e]`` for every miss entry ``e``,
        compared with the entry as it stands in cycle 2. A port request whose
-       second beat has not been taken by ``E1`` is cancelled here, before it
-       changes any state, and its reservations are returned. Its ingress slot
-       is offered again once the second beat is held.
+       second beat has not been taken by ``E1``, or whose set was full in
+       cycle 1 (see Issue rule and reservations), is cancelled here, before
+       it changes any state, and its reservations are returned. Its ingress
+       slot is offered again once the second beat is held.
    * - 3
      - The fixed cycle, below. Hit or miss, match against the miss entries
        with the previous cycle's allocations and the current releases,
@@ -204,12 +207,14 @@ A hit on a reserved way counts as a miss for the request's own window. The
 victim is the lowest-numbered way that is invalid and not reserved. If every
 free way is valid, it is the first way that is not reserved, counting from the
 bank's round-robin pointer, and the pointer then moves to the way after the
-victim. A set never has four reserved ways here, because cycle 1 holds any
-request to such a set.
+victim. A set never has four reserved ways here, because a request to such a
+set is held in cycle 1 or cancelled in cycle 2.
 
 A context SRAM is not read when cycle 4 or cycle 5 holds the same set and way,
 or when a valid write-queue entry does. The newer context is then forwarded in
-cycle 4.
+cycle 4. The read is formed for each way beside the tag compare and then
+rotated onto its macro, so the tag compare reaches the macro enables through
+only a few gates.
 
 
 Memories
@@ -322,9 +327,16 @@ Response place         Returned in cycle 3 for a park. Freed when the response l
 Replay data place      Returned in cycle 5 for a NACK. Freed when the W register loads from it.
 =====================  ==============================================================================
 
-Cycle 1 also holds a port paste or a flush whose set already has four reserved
-ways, counting the lookups to that set in cycles 2 and 3 as reservations.
-Replays are exempt from the miss-entry and pending-entry terms, since each one
+A port paste or a flush whose set already has four reserved ways, counting the
+lookups to that set in cycles 2 and 3 as reservations, must not reach cycle 3.
+The count for a port paste is formed in cycle 1 beside the grant and
+registered, and the paste is cancelled in cycle 2 when it reached four. In the
+cycle of that cancel neither bank issues a request of the same port, so the
+cancelled paste is still the youngest that its port has issued. A flush is held
+in cycle 1 by a flag registered a cycle ahead, which counts the entries, the
+lookups in cycles 1 and 2 and the request granted in that cycle, so it can only
+overcount. A flush is not issued in the first cycle that it is offered, since
+the flag was then formed for another window. Replays are exempt from the miss-entry and pending-entry terms, since each one
 uses its own entry's way and frees its own pending entry. A fill waits only for
 a write-queue place. Without these exemptions the replay that would free the
 last miss entry could never issue.
@@ -397,7 +409,10 @@ Because every flush holds a miss entry and its reserved way, a paste issued
 just after the flush parks behind it and sees the context read again, and a
 paste parked after a flush always has an entry to replay on.
 
-A fill starts when the R beat enters the four-entry fill queue. The fill
+A fill starts when the R beat enters the four-entry fill queue, one cycle
+after its handshake, since every R beat is first held in a register of its
+own. ``rd_rready`` is a register output that counts that register as a place
+of the fill queue. The fill
 request goes to the entry's bank arbiter, ahead of every other request. Cycle 1
 writes the tag word with the valid bit set, and the fetched context goes down
 cycles 4 and 5 into the write queue with dirty and low-credit clear. A read
@@ -410,7 +425,11 @@ fill passes cycle 3.
 
 In ``REPLAY`` the entry's list head is issued through the bank arbiter, one
 request at a time in list order, and its pending index leaves the list when it
-is issued. The index returns to the free list only after the replay has read
+is issued. Each bank picks one entry a cycle to offer. The pick is registered,
+its list head and the head's pending fields are read and registered in the
+next cycle, and the arbiter is offered them in the cycle after. The entries
+picked and on offer are left out of the next pick whether or not they are
+granted, so an entry replays at most one request every three cycles. The index returns to the free list only after the replay has read
 its payload in cycle 4, so a park in between cannot overwrite that payload. A
 replayed paste always uses the entry's way and ends as a hit or a NACK. Parking appends to the tail in cycle 3, the link being written at ``E3``
 and the payload in cycle 4.
@@ -477,11 +496,18 @@ The sizes follow from the hit pipeline and the throughput target:
      - Six sources can report in one cycle. The log drains one record a
        cycle.
 
-Descriptors are pushed at ``E5``, bank 0 before bank 1, up to two a cycle. The
-AW and W registers are loaded from the queue head, or straight from the push
-when the queue is empty, and a descriptor leaves once both its handshakes have
-happened. B responses with ID 0 are counted for ``STATUS.axi_idle``. Those with
-ID 1 pop a queue of miss-entry numbers kept in write-back order and clear that
+Descriptors are pushed at ``E5``, bank 0 before bank 1, up to two a cycle. A
+descriptor is taken from the queue head, or straight from the push when the
+queue is empty, whenever the skid register behind the AW and W registers is
+empty. It is loaded into the AW and W registers if they are free in that cycle
+and into the skid register otherwise, and the AW and W registers take the skid
+register first. The ready inputs thus reach only the enables of the two
+registers. Each descriptor carries a one-hot select of its payload source (a
+data-queue slot, a replay data place or a write-back lane), and the slot bits
+of a hit are formed in cycle 4, so the payload select waits on no cycle-5
+decision. A descriptor leaves once both its handshakes have happened. Every B response is first held in a register, and in the next cycle
+those with ID 0 are counted for ``STATUS.axi_idle``. Those with ID 1 pop a
+queue of miss-entry numbers kept in write-back order and clear that
 entry's ``wb_pending``.
 
 
@@ -498,11 +524,16 @@ SRAM read and takes its context from there. A write to a set and way that is
 already queued merges with that entry.
 
 The write queue drains at most one entry a cycle, into a macro that cycle 3 is
-not reading in that cycle. It never drains the entry that cycle 3 has just
-matched, nor an entry that takes a merge in the same cycle, since that entry
-stays queued and its place must be returned only once. Reads thus take
-priority over queued writes, and a macro never sees a read and a write in one
-cycle.
+not reading in that cycle. It never drains an entry of the set that cycle 3
+holds, which covers the entry that cycle 3 may have matched and is known from
+registers alone. Nor does it drain an entry that takes a merge in the same
+cycle, since that entry stays queued and its place must be returned only once.
+Reads thus take priority over queued writes, and a macro never sees a read and
+a write in one cycle. The entry to drain next is chosen a cycle ahead and
+registered with its set and macro. It is the first entry after the current
+one that was valid at the start of the cycle, or the current one again when no
+other is valid and it has not drained, so a blocked entry does not hold the
+rest.
 
 When a paste hits with credit, cycle 5 computes the FIFO address as base plus
 64 times the offset, and the new offset, consumed count and fault state, as the
@@ -582,9 +613,10 @@ is not balanced against the others. In ``shift`` both clocks run at 100 MHz,
 off. In ``func`` both are 0 and ``scan_out`` is gated to 0 by ``test_mode``.
 
 Clock gates (``pru_clock_gate`` around ``ICGx1_ASAP7_75t_R``) are placed on
-wide registers with a common enable: each beat of each data-queue slot, the
-replay data places, the W data register, the egress descriptors, the
-write-queue entries, the fill-queue entries and the fields of each pending
+wide registers with a common enable: each beat of each data-queue slot (the
+first with its header fields), the replay data places, the W data register
+and its skid register, the egress descriptors, the write-queue entries, the
+fill-queue entries and the fields of each pending
 entry. ``test_mode`` drives the gates' test enable, so every gate is open in
 ``shift``.
 
@@ -728,8 +760,8 @@ Item                       Budget
 =========================  ====================================================================
 standard cells             about 50,000. Trial synthesis gives 86,313 with 16 miss entries and
                            99,394 with 32, about 820 a miss entry.
-flops                      about 16,000, of which 6,656 hold payloads (data queues 4,096, replay
-                           data places 2,048, W register 512)
+flops                      about 16,000, of which 7,168 hold payloads (data queues 4,096, replay
+                           data places 2,048, W and skid registers 1,024)
 SLVT cells                 at most 35%. Synthesis starts from LVT and RVT.
 hit latency                6 cycles, limit 7
 throughput                 64 GB/s: two ports at 64 bytes every 2 ns, or one 64-byte W beat a

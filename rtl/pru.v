@@ -137,6 +137,8 @@ module pru #(
   wire [6:0]   avail [0:1];
   wire [6:0]   take [0:1];
   wire [1:0]   b_cancel_valid;
+  wire [1:0]   b_full_hold [0:1];
+  wire [1:0]   port_hold;
   wire [1:0]   b_cancel_port;
   wire [1:0]   b_cancel_slot [0:1];
   wire [1:0]   b_alloc_valid;
@@ -170,11 +172,10 @@ module pru #(
   wire [1:0]   b_rsp_port;
   wire [15:0]  b_rsp_tag [0:1];
   wire [1:0]   b_push_may;
+  wire [15:0]  b_push_sel [0:1];
   wire [1:0]   b_push_valid;
   wire [1:0]   b_push_kind [0:1];
   wire [51:0]  b_push_addr [0:1];
-  wire [1:0]   b_push_src;
-  wire [1:0]   b_push_slot [0:1];
   wire [5:0]   b_push_entry [0:1];
   wire [127:0] b_push_data [0:1];
   wire [1:0]   b_push_lane [0:1];
@@ -285,6 +286,7 @@ module pru #(
       wire [3:0] nack_free0 = (b_nack_release[0] & (b_nack_release_port[0] == p)) ? (4'd1 << b_nack_release_slot[0]) : 4'd0;
       wire [3:0] nack_free1 = (b_nack_release[1] & (b_nack_release_port[1] == p)) ? (4'd1 << b_nack_release_slot[1]) : 4'd0;
 
+      assign port_hold[p] = b_full_hold[0][p] | b_full_hold[1][p];
       assign ing_grant[p] = p ? (b_p1_grant[0] | b_p1_grant[1]) : (b_p0_grant[0] | b_p0_grant[1]);
       assign ing_cancel[p] = cancel0 | cancel1;
       assign ing_cancel_slot[p] = cancel0 ? b_cancel_slot[0] : b_cancel_slot[1];
@@ -356,13 +358,16 @@ module pru #(
         .p0_tag             (ing_req_tag[0]),
         .p0_slot            (ing_req_slot[0]),
         .p0_ways            (query_ways[3:0]),
+        .p0_hold            (port_hold[0]),
         .p0_grant           (b_p0_grant[b]),
         .p1_valid           (ing_req_valid[1]),
         .p1_window          (ing_req_window[1]),
         .p1_tag             (ing_req_tag[1]),
         .p1_slot            (ing_req_slot[1]),
         .p1_ways            (query_ways[7:4]),
+        .p1_hold            (port_hold[1]),
         .p1_grant           (b_p1_grant[b]),
+        .full_hold          (b_full_hold[b]),
         .flush_valid        (flush_valid),
         .flush_window       (flush_window),
         .flush_ways         (query_ways[11:8]),
@@ -442,11 +447,10 @@ module pru #(
         .rsp_port           (b_rsp_port[b]),
         .rsp_tag            (b_rsp_tag[b]),
         .push_may           (b_push_may[b]),
+        .push_sel           (b_push_sel[b]),
         .push_valid         (b_push_valid[b]),
         .push_kind          (b_push_kind[b]),
         .push_addr          (b_push_addr[b]),
-        .push_src           (b_push_src[b]),
-        .push_slot          (b_push_slot[b]),
         .push_entry         (b_push_entry[b]),
         .push_data          (b_push_data[b]),
         .push_lane          (b_push_lane[b]),
@@ -791,19 +795,17 @@ module pru #(
     .push0_valid   (b_push_valid[0]),
     .push0_kind    (b_push_kind[0]),
     .push0_addr    (b_push_addr[0]),
-    .push0_src     (b_push_src[0]),
-    .push0_slot    (b_push_slot[0]),
     .push0_entry   (b_push_entry[0]),
     .push0_data    (b_push_data[0]),
     .push0_lane    (b_push_lane[0]),
+    .push0_sel     (b_push_sel[0]),
     .push1_valid   (b_push_valid[1]),
     .push1_kind    (b_push_kind[1]),
     .push1_addr    (b_push_addr[1]),
-    .push1_src     (b_push_src[1]),
-    .push1_slot    (b_push_slot[1]),
     .push1_entry   (b_push_entry[1]),
     .push1_data    (b_push_data[1]),
     .push1_lane    (b_push_lane[1]),
+    .push1_sel     (b_push_sel[1]),
     .place_write   (b_place_write),
     .place_index   (b_place_index),
     .place0_data   ({pend_hi_rdata[0], pend_lo_rdata[0]}),

@@ -53,11 +53,10 @@ module pru_ctx_update #(
   output          push_valid,
   output [1:0]    push_kind,
   output [51:0]   push_addr,
-  output          push_src,
-  output [1:0]    push_slot,
   output [5:0]    push_entry,
   output [127:0]  push_data,
   output [1:0]    push_lane,
+  output [15:0]   push_sel,
   output          place_write,
   output          place_index,
   input  [1:0]    place_busy,
@@ -114,6 +113,23 @@ module pru_ctx_update #(
         end
       end
       add16 = {generate_bits[15], a ^ b ^ {generate_bits[14:0], 1'b0}};
+    end
+  endfunction
+
+  // increment with a parallel-prefix carry
+  function [31:0] inc32;
+    input [31:0] a;
+    reg   [31:0] ones;
+    integer i;
+    integer span;
+    begin
+      ones = a;
+      for (span = 1; span < 32; span = span * 2) begin
+        for (i = 31; i >= span; i = i - 1) begin
+          ones[i] = ones[i] & ones[i - span];
+        end
+      end
+      inc32 = a ^ {ones[30:0], 1'b1};
     end
   endfunction
 
@@ -184,6 +200,8 @@ module pru_ctx_update #(
   reg         s5_vic_valid;
   reg [15:0]  s5_victim;
   reg [127:0] s5_context;
+  reg [7:0]   s5_slot_hot;
+  reg         s5_may_push;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -205,6 +223,8 @@ module pru_ctx_update #(
     s5_vic_valid <= s4_vic_valid;
     s5_victim <= s4_victim;
     s5_context <= context4;
+    s5_slot_hot <= ((s4_kind == K_PORT) & (s4_act == A_HIT)) ? (8'd1 << {s4_port, s4_slot}) : 8'd0;
+    s5_may_push <= s4_valid & ((s4_act == A_HIT) | (((s4_act == A_MISS) | (s4_act == A_FALLOC) | (s4_act == A_REARM)) & s4_vic_valid));
   end
 
   // cycle 5: credit and fault check
@@ -227,7 +247,8 @@ module pru_ctx_update #(
   wire [15:0] consumed_next = consumed + 16'd1;
   // carry select on the upper base bits keeps the FIFO address to a 16-bit add
   wire [16:0] slot_low = add16(base[15:0], offset);
-  wire [29:0] base_up = base[45:16] + 30'd1;
+  wire [31:0] base_up_wide = inc32({2'd0, base[45:16]});
+  wire [29:0] base_up = base_up_wide[29:0];
   wire [45:0] slot_address = {slot_low[16] ? base_up : base[45:16], slot_low[15:0]};
 
   wire [127:0] acked = {s5_context[127:123], 1'b1, 2'd0, consumed_next, offset_next, s5_context[87:0]};
@@ -256,19 +277,30 @@ module pru_ctx_update #(
 
   // egress descriptor
   wire [16:0] back_low = add16({2'd0, ctx_base[19:6]}, {2'd0, s5_victim[15:2]});
-  wire [31:0] ctx_base_up = ctx_base[51:20] + 32'd1;
+  // the context table base changes only while the unit is disabled, so its
+  // upper half plus one is kept in a register
+  reg [31:0] ctx_base_up;
+  always @(posedge clk) begin
+    ctx_base_up <= inc32(ctx_base[51:20]);
+  end
+
   wire [51:0] back_address = {back_low[14] ? ctx_base_up : ctx_base[51:20], back_low[13:0], ctx_base[5:0]};
-  // push_may does not wait for the credit check, so egress can steer its
-  // payload select before the check settles
-  assign push_may = s5_valid & (s5_hit | (s5_victim_read & s5_vic_valid & dirty));
+  // push_may is registered from cycle 4 and leaves out the dirty bit, so
+  // egress steers its payload select from a flop; a clean victim that is
+  // not pushed only sends bank 1's push of that cycle through the queue
+  assign push_may = s5_may_push;
   assign push_valid = ack | write_back;
   assign push_kind = write_back ? E_WB : (from_port ? E_SLOT : E_PLACE);
   assign push_addr = write_back ? back_address : {slot_address, 6'd0};
-  assign push_src = from_port ? s5_port : BANK_BIT;
-  assign push_slot = from_port ? s5_slot : {1'b0, free_place};
   assign push_entry = s5_entry;
   assign push_data = {s5_context[127:123], 1'b0, s5_context[121:0]};
   assign push_lane = s5_victim[1:0];
+
+  // payload source, one-hot over {lanes, places, slots}; the slot is known
+  // from cycle 4, so only the write-back and place bits come from cycle 5
+  wire [3:0] place_hot = (s5_hit & ~from_port) ? (4'd1 << {BANK_BIT, free_place}) : 4'd0;
+  wire [3:0] lane_hot = write_back ? (4'd1 << s5_victim[1:0]) : 4'd0;
+  assign push_sel = {lane_hot, place_hot, s5_slot_hot};
 
   assign nack_release = s5_valid & s5_hit & nack & from_port;
   assign nack_release_port = s5_port;
@@ -302,40 +334,65 @@ module pru_ctx_update #(
   assign ret_rdp = s5_valid & s5_hit & nack & (s5_kind == K_RPASTE);
 
   // drain candidate, rotating so that a blocked entry does not hold the rest
-  reg  [2:0] drain_turn;
-  wire [15:0] valid_twice = {q_valid, q_valid} >> drain_turn;
-  reg  [2:0] drain_step;
+  // the candidate is chosen a cycle ahead and registered, slot, set and
+  // macro alike, so the write data and address take only a select; the next
+  // one is the first valid entry after it, else itself if it did not drain,
+  // and an entry written in this cycle waits a cycle to be seen
+  reg  [2:0] drain_slot;
+  reg  [7:0] drain_hot_q;
   reg        drain_any;
+  reg  [7:0] drain_set;
+  reg  [1:0] drain_macro;
+
+  wire [7:0] other_valid = q_valid & ~(drain_any ? drain_hot_q : 8'd0);
+  wire [15:0] valid_twice = {other_valid, other_valid} >> (drain_slot + 3'd1);
+  reg  [2:0] other_step;
+  reg        other_any;
   always @* begin : find_drain
     integer i;
-    drain_step = 3'd0;
-    drain_any = 1'b0;
+    other_step = 3'd0;
+    other_any = 1'b0;
     for (i = 7; i >= 0; i = i - 1) begin
       if (valid_twice[i]) begin
-        drain_step = i[2:0];
-        drain_any = 1'b1;
+        other_step = i[2:0];
+        other_any = 1'b1;
       end
     end
   end
 
-  wire [2:0] drain_slot = drain_turn + drain_step;
-  wire [7:0] drain_set = q_set[drain_slot];
-  wire [1:0] drain_macro = q_way[drain_slot] + drain_set[1:0];
+  wire [2:0] other_slot = drain_slot + 3'd1 + other_step;
+  wire [7:0] other_set = q_set[other_slot];
+  wire [1:0] other_way = q_way[other_slot];
+
   // an entry taking a merge stays queued, so it must not drain in that cycle
   // or its place would be returned by both the merge and the drain
   wire merge_here = queue_push & merge_hot[drain_slot];
-  wire drain = drain_any & ~ctx_read[drain_macro] & ~queue_block[drain_slot] & ~merge_here;
-  wire [7:0] drain_hot = drain ? (8'd1 << drain_slot) : 8'd0;
+  wire drain_ready = drain_any & ~queue_block[drain_slot] & ~merge_here;
+  wire drain = drain_ready & ~ctx_read[drain_macro];
+  wire [7:0] drain_hot = drain ? drain_hot_q : 8'd0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       q_valid <= 8'd0;
-      drain_turn <= 3'd0;
+      drain_slot <= 3'd0;
+      drain_hot_q <= 8'd1;
+      drain_any <= 1'b0;
     end else begin
       q_valid <= (q_valid & ~drain_hot) | queue_write;
-      if (drain_any) begin
-        drain_turn <= drain_slot + 3'd1;
+      if (other_any) begin
+        drain_slot <= other_slot;
+        drain_hot_q <= 8'd1 << other_slot;
+        drain_any <= 1'b1;
+      end else begin
+        drain_any <= drain_any & ~drain;
       end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (other_any) begin
+      drain_set <= other_set;
+      drain_macro <= other_way + other_set[1:0];
     end
   end
 
@@ -379,13 +436,24 @@ module pru_ctx_update #(
   genvar m;
   generate
     for (m = 0; m < 4; m = m + 1) begin : g_macro
-      wire write = drain & (drain_macro == m);
-      assign ctx_ce[m] = ctx_read[m] | write;
-      assign ctx_we[m] = write;
+      // the enable takes the drain before the read check, which leaves the
+      // read out of the write's gating, as a read wins the macro anyway
+      wire write_ready = drain_ready & (drain_macro == m);
+      assign ctx_ce[m] = ctx_read[m] | write_ready;
+      assign ctx_we[m] = write_ready & ~ctx_read[m];
       assign ctx_addr[8*m +: 8] = ctx_read[m] ? ctx_read_set : drain_set;
     end
   endgenerate
 
-  assign ctx_wdata = q_data[drain_slot];
+  reg [127:0] drain_data;
+  always @* begin : select_drain
+    integer i;
+    drain_data = 128'd0;
+    for (i = 0; i < 8; i = i + 1) begin
+      drain_data = drain_data | (drain_hot_q[i] ? q_data[i] : 128'd0);
+    end
+  end
+
+  assign ctx_wdata = drain_data;
 
 endmodule
