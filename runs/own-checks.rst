@@ -33,6 +33,12 @@ The utilization agrees with the floorplan check on the same database. The SLVT f
 pending row ``slvt_share``, which is met on this database and must be removed once the check
 runs on a final layout.
 
+On the 222 x 333 um outline (int variant) the scan-replaced floorplan, before any repair
+buffers, gives 48.4%, just under the band::
+
+    core 72395.5 um2: cells 13780.9 um2 (88778), taps 321.5 um2 (11026), macros 20971.4 um2, 0 fillers and decaps left out
+    FAIL: utilization 48.4%, target 52% within 3 points
+
 tests/own_checks/run.sh makes the copies below from place-3 and runs the check on each, in a
 folder whose pending list holds only the row given. The good copy has the die and core widened
 to the 222 x 333 um outline, with the cells left where they are.
