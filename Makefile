@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 RTL = $(wildcard rtl/*.v) $(wildcard design.json)
 FLOW_SETTINGS = flow/config.mk flow/pru.sdc flow/scripts/common.tcl
 
-.PHONY: synth floorplan place place-report check-floorplan flow-clean
+.PHONY: synth floorplan place place-report check-floorplan check-final power-sources check-final-tests flow-clean
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_6_scan.odb
@@ -27,12 +27,27 @@ place: $(FLOW_RESULTS)/3_place.odb
 place-report: $(FLOW_RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=3_report OR_ARGS=-gui
 
-$(FLOW_RESULTS)/1_synth.odb: $(RTL) flow/config.mk flow/pru.sdc
+# A stage is redone when the content of its inputs changes, not their dates. Each stage
+# depends on a list of its inputs' hashes, which is rewritten only when a hash changes.
+.PHONY: content
+define hashes
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out content,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_RESULTS)/1_synth.inputs: $(RTL) flow/config.mk flow/pru.sdc content
+	$(hashes)
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_synth.inputs
 	$(ORFS) synth
 
 # own stages, each from the database of the one before
 define stage
-$(FLOW_RESULTS)/$(1).odb: $(FLOW_RESULTS)/$(2).odb flow/scripts/$(3).tcl $(FLOW_SETTINGS)
+$(FLOW_RESULTS)/$(1).inputs: $(FLOW_RESULTS)/$(2).odb flow/scripts/$(3).tcl $(FLOW_SETTINGS) content
+	$$(hashes)
+
+$(FLOW_RESULTS)/$(1).odb: $(FLOW_RESULTS)/$(1).inputs
 	$(ORFS) run RUN_SCRIPT=flow/scripts/$(3).tcl RUN_LOG_NAME_STEM=$(1)
 endef
 
@@ -50,6 +65,18 @@ $(eval $(call stage,3_place,3_3_dpl,scan_stitch))
 # the placed design and the flow's settings against the floorplan and scan plan
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan
+
+# utilization and SLVT share of the final layout
+check-final: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) run RUN_SCRIPT=scripts/check_final.tcl RUN_LOG_NAME_STEM=6_check_final
+
+# IR feed points from the power grid, committed with their generator
+power-sources: $(FLOW_RESULTS)/2_5_pdn.odb
+	$(ORFS) run RUN_SCRIPT=scripts/power_sources.tcl RUN_LOG_NAME_STEM=2_5_power_sources
+
+# the final check on damaged copies of the placement
+check-final-tests: $(FLOW_RESULTS)/3_place.odb
+	bash tests/own_checks/run.sh $(FLOW_RESULTS)/3_place.odb
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/*/asap7/pru/$(FLOW_VARIANT)

@@ -747,7 +747,9 @@ all                 21                 39.5
 The supply is assumed to come from bumps on a regular pitch of 50 um for each
 rail. Each rail is fed at one point in every 50 um by 50 um square of a grid
 laid from the die's lower-left corner, on the M9 strap of that rail nearest the
-square's centre, which gives 24 points per rail on the trial outline. The
+square's centre, which gives 35 points per rail on the 222 um by 333 um
+outline. Squares on the north and east edges are partial, and each point is
+clamped onto a strap inside the die. The
 limit is 2.5% per rail, 17.5 mV of drop on VDD and of rise on VSS. In a chip
 the drop of the chip grid up to the block's pins adds to this.
 

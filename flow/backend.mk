@@ -29,11 +29,17 @@ $(FLOW_WORK)/results/asap7/pru/base/6_final.odb:
 	$(MAKE) FLOW_VARIANT=base final
 endif
 
-$(FLOW_RESULTS)/5_4_eco.odb: $(ECO_INPUT) flow/scripts/eco_fix.tcl $(FLOW_SETTINGS)
+$(FLOW_RESULTS)/5_4_eco.inputs: $(ECO_INPUT) flow/scripts/eco_fix.tcl $(FLOW_SETTINGS) content
+	$(hashes)
+
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_4_eco.inputs
 	$(ORFS) run RUN_SCRIPT=flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT=$(abspath $(ECO_INPUT))
 
 # The GUI draws the pictures off screen.
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/$(FINAL_FROM).odb flow/scripts/final.tcl
+$(FLOW_RESULTS)/6_final.inputs: $(FLOW_RESULTS)/$(FINAL_FROM).odb flow/scripts/final.tcl content
+	$(hashes)
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.inputs
 	$(ORFS) do-klayout_tech do-klayout
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=flow/scripts/final.tcl RUN_LOG_NAME_STEM=6_final FINAL_FROM=$(FINAL_FROM)
 

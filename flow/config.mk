@@ -23,5 +23,5 @@ export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(nam
 export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 
 # floorplan
-export DIE_WIDTH = 200
-export DIE_HEIGHT = 300
+export DIE_WIDTH = 222
+export DIE_HEIGHT = 333

@@ -134,15 +134,15 @@ dict for {name entry} $macros {
   set orient [$inst getOrient]
   set side [pin_side $inst]
 
-  # outer edge on the bank's core edge, inner tags stacked on the outer ones, fault log in
+  # outer edge on the bank's core edge, inner tags 2.16 um inside the outer ones, fault log in
   # the south-west corner
   set edge [expr {$bank == 0 ? "north" : "south"}]
   if {$kind eq "log"} {
     check {[$box xMin] == $core_left && [$box yMin] == $core_bottom} "$name in the south-west corner"
   } elseif {$kind eq "tag" && $index % 2} {
-    set height [$box getDY]
-    set outer [expr {$bank == 0 ? [$box yMax] == $core_top - $height : [$box yMin] == $core_bottom + $height}]
-    check $outer "$name stacked on the tag at the $edge core edge"
+    set step [expr {[$box getDY] + [ord::microns_to_dbu 2.16]}]
+    set outer [expr {$bank == 0 ? [$box yMax] == $core_top - $step : [$box yMin] == $core_bottom + $step}]
+    check $outer "$name stacked 2.16 um inside the tag at the $edge core edge"
   } elseif {$kind ne "pend"} {
     set outer [expr {$bank == 0 ? [$box yMax] == $core_top : [$box yMin] == $core_bottom}]
     check $outer "$name flush with the $edge core edge"

@@ -1,4 +1,4 @@
-include = "signoff/pru.limits.toml"
+include = ["signoff/pru.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 

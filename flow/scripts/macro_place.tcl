@@ -48,6 +48,10 @@ set ctx_channel 24.0
 set pend_channel 22.0
 set pend_gap 14.88
 
+# Stacked tag SRAMs keep a gap, since abutted ones leave no M4 access to the pins at their
+# shared edge.
+set tag_gap 2.16
+
 # columns from the west: fault log, tag pair, two context pairs, with backs abutting
 set log_x $core_left
 set tag_x(0) [expr {$log_x + $log_width + $log_channel}]
@@ -88,7 +92,7 @@ proc place_sram {inst x y orient} {
 dict for {key inst} $tags {
   lassign $key bank way
   set column [expr {$way / 2}]
-  set offset [expr {($way % 2) * $tag_height}]
+  set offset [expr {($way % 2) * ($tag_height + $tag_gap)}]
   place_sram $inst $tag_x($column) [bank_y $bank $tag_height $offset] [orientation $bank [expr {$column == 0}]]
 }
 
