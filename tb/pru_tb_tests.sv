@@ -431,6 +431,9 @@
     wait_quiet();
     drain_log();
     reg_write(REG_FAULT, 32'h3);
+    replays_beside_hits(1, 100, 30, 0);
+    replays_beside_hits(1, 100, 31, 3);
+    replays_beside_hits(0, 100, 32, 0);
 
     // an invalid window streamed from one port after its fault is recorded, then flushed
     for (int bank = 0; bank < 2; bank++) begin
@@ -564,6 +567,68 @@
     flushed = model.memory_context(window);
     if (flushed[119:88] !== previous[119:88] || flushed[121:120] !== 2'd1 || flushed[127:122] !== 6'd0)
       fail($sformatf("invalid window %h written back as %h, was %h", window, flushed, previous));
+  endtask
+
+  // a port's hits wait for a miss entry and start just after its parked NACKs
+  // begin to replay in both banks, which takes every response place of the port
+  task automatic replays_beside_hits(int port, int set, int tag, int offset);
+    int parked [4];
+    int flushed [$];
+    int hit;
+    int window;
+    int run;
+    int longest;
+    group.delete();
+    hit = window_id(0, set + 60, tag);
+    define_window(hit, 1, 1000, 64);
+    group.push_back(hit);
+    for (int k = 4; k < model.miss_entries; k++) begin
+      window = window_id(k % 2, set + k, tag);
+      define_window(window, 1, 100, 8);
+      flushed.push_back(window);
+      group.push_back(window);
+    end
+    warm_group();
+
+    // every miss entry busy, fetches held
+    for (int k = 0; k < 4; k++) begin
+      parked[k] = window_id(k % 2, set + k, tag);
+      define_window(parked[k], 0, 10, 8);
+      model.read_held[model.context_address(parked[k])[51:5]] = 1;
+    end
+    foreach (flushed[k])
+      model.read_held[model.context_address(flushed[k])[51:5]] = 1;
+    for (int i = 0; i < 64; i++)
+      void'(send(port, parked[i % 4]));
+    wait_ingress();
+    foreach (flushed[k])
+      flush_window(flushed[k]);
+    for (int i = 0; i < 48; i++)
+      void'(send(port, hit));
+    cycles(60);
+
+    // replays first, then four flushes let go for the hits
+    run = 0;
+    longest = 0;
+    for (int i = 0; i < 240; i++) begin
+      if (i == 0)
+        for (int k = 0; k < 4; k++)
+          model.read_held.delete(model.context_address(parked[k])[51:5]);
+      if (i == offset)
+        for (int k = 0; k < 4; k++)
+          model.read_held.delete(model.context_address(flushed[k])[51:5]);
+      if (i == offset + 30)
+        model.read_held.delete();
+      @(posedge clk);
+      run = rsp_valid[port] === 1'b1 ? run + 1 : 0;
+      longest = run > longest ? run : longest;
+    end
+    if (longest < 12)
+      fail($sformatf("bench: port %0d answered in at most %0d cycles in a row, so its response places were never all taken", port,
+                     longest));
+    wait_quiet();
+    drain_log();
+    reg_write(REG_FAULT, 32'h3);
   endtask
 
   // a flush of a window whose miss entry still waits for its victim's write response
