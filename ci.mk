@@ -2,7 +2,7 @@
 
 SIGNOFF = signoff run signoff/pru.toml
 
-.PHONY: ci bench early model four-state
+.PHONY: ci bench early model four-state scan-shift signoff
 
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
@@ -18,3 +18,15 @@ four-state:
 	bash scripts/four_state_sim.sh
 
 ci: bench place early check-floorplan four-state
+
+# shift through every chain of the final netlist
+scan-shift: $(FLOW_RESULTS)/6_final.odb
+	bash scripts/scan_shift_sim.sh $(FLOW_RESULTS)/6_final.v
+
+# Everything from a clean checkout to GDS, then the whole sign-off and the project's own
+# checks. Each check runs even when one before it fails, and the target fails if any did.
+signoff: $(FLOW_RESULTS)/6_final.odb
+	status=0; \
+	$(SIGNOFF) || status=1; \
+	$(MAKE) -k check-floorplan check-final scan-shift four-state || status=1; \
+	exit $$status

@@ -210,11 +210,15 @@ bank's round-robin pointer, and the pointer then moves to the way after the
 victim. A set never has four reserved ways here, because a request to such a
 set is held in cycle 1 or cancelled in cycle 2.
 
-A context SRAM is not read when cycle 4 or cycle 5 holds the same set and way,
-or when a valid write-queue entry does. The newer context is then forwarded in
-cycle 4. The read is formed for each way beside the tag compare and then
-rotated onto its macro, so the tag compare reaches the macro enables through
-only a few gates.
+When cycle 4 or cycle 5 holds the same set and way, or a valid write-queue
+entry does, the newer context is forwarded in cycle 4 and the SRAM data is not
+used. The macro enables do not wait for that match, nor for the check against
+the miss entries. A port or flush lookup reads the macro of its hit way, or on
+a miss the macros of every valid way that is not reserved, and a replay reads
+the macro of its own way. The read is formed for each way beside the tag
+compare and then rotated onto its macro, so the tag compare reaches the macro
+enables and addresses through only a few gates. Data from a read that is not
+needed is never used.
 
 
 Memories
@@ -517,16 +521,16 @@ Forwarding and the write queue
 Two pastes to one window, from either port, are looked up in consecutive
 cycles, so the second is in cycle 3 while the first is still in cycle 4 or 5.
 Its context is then forwarded: from cycle 5 when that holds the same set and
-way, else from the write queue. The SRAM is not read. Every hit, acked or
+way, else from the write queue, and the SRAM data is not used. Every hit, acked or
 NACKed, and every fill writes its context into the write queue in cycle 5,
-changed or not, because a later request that matched it in cycle 3 skipped its
-SRAM read and takes its context from there. A write to a set and way that is
+changed or not, because a later request that matched it in cycle 3 takes its
+context from there. A write to a set and way that is
 already queued merges with that entry.
 
 The write queue drains at most one entry a cycle, into a macro that cycle 3 is
 not reading in that cycle. It never drains an entry of the set that cycle 3
-holds, which covers the entry that cycle 3 may have matched and is known from
-registers alone. Nor does it drain an entry that takes a merge in the same
+holds, which covers the entry that cycle 3 may have matched. That takes one
+compare of the registered candidate's set with cycle 3's set. Nor does it drain an entry that takes a merge in the same
 cycle, since that entry stays queued and its place must be returned only once.
 Reads thus take priority over queued writes, and a macro never sees a read and
 a write in one cycle. The entry to drain next is chosen a cycle ahead and

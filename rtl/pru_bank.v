@@ -168,7 +168,7 @@ module pru_bank #(
   wire [15:0] queue_way;
   wire [3:0]  ctx_read;
   wire [7:0]  ctx_read_set;
-  wire [7:0]  queue_block;
+  wire        ctx_read_valid;
 
   pru_bank_arb #(
     .BANK (BANK)
@@ -287,7 +287,7 @@ module pru_bank #(
     .queue_way     (queue_way),
     .ctx_read      (ctx_read),
     .ctx_read_set  (ctx_read_set),
-    .queue_block   (queue_block),
+    .ctx_read_valid (ctx_read_valid),
     .s4_valid      (s4_valid),
     .s4_act        (s4_act),
     .s4_kind       (s4_kind),
@@ -331,7 +331,7 @@ module pru_bank #(
     .ctx_rdata          (ctx_rdata),
     .ctx_read           (ctx_read),
     .ctx_read_set       (ctx_read_set),
-    .queue_block        (queue_block),
+    .ctx_read_valid     (ctx_read_valid),
     .ctx_ce             (ctx_ce),
     .ctx_we             (ctx_we),
     .ctx_addr           (ctx_addr),

@@ -28,7 +28,7 @@ module pru_ctx_update #(
   input  [511:0]  ctx_rdata,
   input  [3:0]    ctx_read,
   input  [7:0]    ctx_read_set,
-  input  [7:0]    queue_block,
+  input           ctx_read_valid,
   output [3:0]    ctx_ce,
   output [3:0]    ctx_we,
   output [31:0]   ctx_addr,
@@ -367,7 +367,11 @@ module pru_ctx_update #(
   // an entry taking a merge stays queued, so it must not drain in that cycle
   // or its place would be returned by both the merge and the drain
   wire merge_here = queue_push & merge_hot[drain_slot];
-  wire drain_ready = drain_any & ~queue_block[drain_slot] & ~merge_here;
+
+  // the drain holds off while cycle 3 is in the candidate's set, which takes
+  // one compare of registers rather than one for every entry
+  wire set_block = ctx_read_valid & (drain_set == ctx_read_set);
+  wire drain_ready = drain_any & ~set_block & ~merge_here;
   wire drain = drain_ready & ~ctx_read[drain_macro];
   wire [7:0] drain_hot = drain ? drain_hot_q : 8'd0;
 

@@ -61,7 +61,7 @@ module pru_lookup #(
   input      [15:0]            queue_way,
   output     [3:0]             ctx_read,
   output     [7:0]             ctx_read_set,
-  output     [7:0]             queue_block,
+  output                       ctx_read_valid,
 
   output reg                   s4_valid,
   output reg [2:0]             s4_act,
@@ -289,23 +289,15 @@ module pru_lookup #(
   wire fwd_c5 = near_c5[read_way];
   wire [7:0] fwd_queue = near_queue[read_way];
 
-  // macro enables, one way at a time
-  // each way's read is formed beside the tag compare and then rotated onto
-  // its macro, so the compare meets only a few gates before the enables
-  wire [3:0] fwd_ways;
-  genvar f;
-  generate
-    for (f = 0; f < 4; f = f + 1) begin : g_forward
-      assign fwd_ways[f] = near_c4[f] | near_c5[f] | (|near_queue[f]);
-    end
-  endgenerate
-
-  wire [3:0] victim_hot = 4'd1 << victim_way;
+  // macro enables
+  // The macros read a superset of the ways that the lookup needs: the hit way,
+  // or on a miss every valid free way, with no check for a parked window or a
+  // forward. The enables and addresses then wait only on the tag compare and
+  // the reservations. Data from a read that was not needed is never used.
   wire [3:0] replay_hot = 4'd1 << s3_way;
-  wire lookup_read = s3_valid & (is_port | is_flush) & ~has_entry;
-  wire [3:0] miss_read = (is_port & ~hit) ? (victim_hot & tag_valid) : 4'd0;
-  wire [3:0] want_ways = (s3_valid & is_replay) ? replay_hot : (lookup_read ? (hit_ways | miss_read) : 4'd0);
-  wire [3:0] read_ways = want_ways & ~fwd_ways;
+  wire lookup_read = s3_valid & (is_port | is_flush);
+  wire [3:0] miss_read = (is_port & ~hit) ? (tag_valid & ~reserved) : 4'd0;
+  wire [3:0] read_ways = (s3_valid & is_replay) ? replay_hot : (lookup_read ? (hit_ways | miss_read) : 4'd0);
 
   reg [3:0] read_macros;
   always @* begin
@@ -317,19 +309,9 @@ module pru_lookup #(
     endcase
   end
 
-  // the drain holds off every entry of this set, which is known from the
-  // registers alone, rather than only the entry that the lookup matches
-  reg [7:0] set_block;
-  always @* begin : block_queue
-    integer k;
-    for (k = 0; k < 8; k = k + 1) begin
-      set_block[k] = s3_valid & (queue_set[8*k +: 8] == set);
-    end
-  end
-
   assign ctx_read = read_macros;
   assign ctx_read_set = set;
-  assign queue_block = set_block;
+  assign ctx_read_valid = s3_valid;
 
   // stage 4
   always @(posedge clk) begin
