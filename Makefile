@@ -5,8 +5,10 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/pru/$(FLOW_VARIANT)
 # The platform's list is replaced, so it is repeated here. DFFHQx4 has no scan twin.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
+# Results repeat exactly only at a fixed thread count.
+THREADS ?= 8
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-	WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8 \
+	WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 RTL = $(wildcard rtl/*.v) $(wildcard design.json)

@@ -2,10 +2,14 @@ include = ["signoff/pru.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
+# a trial layout is judged with -D variant=NAME
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/pru/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/pru/base/6_final.odb"
-gds = "build/flow/results/asap7/pru/base/6_final.gds"
+synth = "build/flow/results/asap7/pru/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/pru/$variant/6_final.odb"
+gds = "build/flow/results/asap7/pru/$variant/6_final.gds"
 
 # modes
 [[mode]]
@@ -47,6 +51,21 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 scheme = "reset"
 from = ["rst_n", "presetn"]
 reason = "both resets are asserted asynchronously and released through their own synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_apb.ack", "u_apb.irq_level"]
+reason = "the four-phase request and acknowledge of an APB access, and the interrupt level, each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_addr", "u_apb.hold_wdata", "u_apb.hold_write"]
+reason = "held in pclk from the request's rise until the acknowledge is seen, and loaded in clk only when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.return_data", "u_apb.return_error"]
+reason = "held in clk while the acknowledge is high, and loaded in pclk only when the synchronized acknowledge is seen"
 
 [power]
 mode = "func"
