@@ -636,11 +636,14 @@ the paths into the SRAMs have several hundred picoseconds to spare.
 Floorplan
 ---------
 
-The trial outline is 200 um wide by 300 um tall, 1.5:1 with the long side
-north-south. It holds 20,970 um2 of macros and about 9,000 um2 of cells (an
-estimate before synthesis) at 50% utilization, counted as cells, taps and
-macros over the core. The final outline keeps the ratio and is set at RTL
-freeze from the measured cell area for 52% utilization.
+The outline is 222 um wide by 333 um tall, 1.5:1 with the long side
+north-south, and the core is inset by 1.08 um on each side (219.8 x 329.4 um,
+72,390 um2). Utilization counts cells, taps and macros over the core. Synthesis
+gives 32,888 um2 with the 20,970 um2 of macros, and placement with scan, taps
+and repair gives 35,903 um2 (50%). The clock tree and hold repair add about
+1,700 um2, which puts the routed block at 52%. The first placements used a
+trial outline of 200 x 300 um, which came to 61% at placement and could not be
+legalized after the clock tree.
 
 ::
 
@@ -700,7 +703,9 @@ um.
      - 4 x 75 = 300
      - 13 um
      - Four tag SRAMs of a bank in two columns of two, the west column
-       ``MY``.
+       ``MY``. The inner SRAM of each column stands 2.16 um from the outer
+       one, since abutted macros leave no M4 access to the pins at their
+       shared edge.
    * - East of the fault log
      - 139
      - 6 um
@@ -708,10 +713,10 @@ um.
 
 A 16 um channel between a context pair would carry only 389 tracks for its
 534 pins. A bank's row is then about 6 + 17 (log column) + 30 (tags) + 2 x 55
-(context pairs) = 163 um wide, which leaves about 37 um of the trial width for
-gaps, halos and the AXI logic at the east edge. The macro rows are 84 um tall,
-so the middle band is about 132 um tall and holds each bank's pending pair
-(46.8 um tall) in its half.
+(context pairs) = 163 um wide, which leaves about 57 um of the width for
+gaps, halos and the AXI logic at the east edge. The macro rows are 84 um tall
+(86.2 um at the tag columns), so the middle band is about 161 um tall and
+holds each bank's pending pair (46.8 um tall) in its half.
 
 Pins follow the data flow. Horizontal edges use M5 and M7 pins, vertical edges
 M4 and M6, which give ``1 / 0.048 + 1 / 0.064 = 36.5`` tracks per um of edge.
