@@ -61,6 +61,10 @@ switch $case {
   scan_enable {
     replace_pin $member(9,200) SE 1'b0
   }
+  stuck {
+    replace_pin $member(11,100) SE 1'b0
+    replace_pin $member(11,100) D 1'b1
+  }
   default {
     puts "damage: unknown case $case"
     exit 2

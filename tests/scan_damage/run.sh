@@ -21,9 +21,10 @@ declare -A reason=(
   [inverter]="chain  5 .* FAIL  an odd number of inverters"
   [swap]="clocked scan flops on no chain"
   [scan_enable]="chain  9 .* FAIL  scan_out (is x|differs)"
+  [stuck]="chain 11 .* FAIL  scan_out differs"
 )
 missed=0
-for case in cut inverter swap scan_enable; do
+for case in cut inverter swap scan_enable stuck; do
   if ! tclsh "$root/tests/scan_damage/damage.tcl" "$netlist" "$out/good/members.txt" $case "$out/$case.v"; then
     echo "scan damage: cannot make the $case copy"
     exit 1
