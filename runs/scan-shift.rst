@@ -137,6 +137,9 @@ Not checked
 - Chain lengths come from the netlist alone. Scan inputs swapped at the same place in two chains
   give two working chains of new lengths, and this check passes them. The 10% balance rule of
   the floorplan check covers the placed database only.
+- The runs used Icarus Verilog 13.0. The Debian package (12.0) leaves the delayed signals of
+  the cell models' timing checks undriven, so every flop stays unknown, and the script stops
+  with a message when it finds a version older than 13.
 - The platform ships RVT models only. LVT and SLVT cells are simulated with their RVT model.
 - The functional inputs float during the run, and Icarus notes that it does not support the
   ``ifnone`` paths of the cell models, which carry timing only.

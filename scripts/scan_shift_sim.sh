@@ -18,6 +18,14 @@ for tool in tclsh iverilog vvp; do
   fi
 done
 
+# Icarus 12 and older leave the delayed signals of the cell models' timing checks undriven,
+# so every flop and clock gate stays unknown.
+version=$(iverilog -V 2>&1 | sed -n 's/^Icarus Verilog version \([0-9]*\).*/\1/p' | head -n 1)
+if [ "${version:-0}" -lt 13 ]; then
+  echo "scan_shift_sim: Icarus Verilog ${version:-of unknown version} is too old, 13 or later is needed"
+  exit 2
+fi
+
 # cell models are read in place from the platform
 stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 models=("$stdcell"/asap7sc7p5t_*.v "$stdcell/empty.v" "$root"/models/*.v)
