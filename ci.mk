@@ -2,7 +2,7 @@
 
 SIGNOFF = signoff run signoff/pru.toml
 
-.PHONY: ci bench early model four-state scan-shift signoff
+.PHONY: ci bench early model four-state scan-shift scan-shift-tests signoff
 
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
@@ -21,7 +21,11 @@ ci: bench place early check-floorplan four-state
 
 # shift through every chain of the final netlist
 scan-shift: $(FLOW_RESULTS)/6_final.odb
-	bash scripts/scan_shift_sim.sh $(FLOW_RESULTS)/6_final.v
+	bash scripts/scan_shift_sim.sh $(FLOW_RESULTS)/6_final.v build/scan/$(FLOW_VARIANT)
+
+# the shift check on the final netlist and on five damaged copies of it, about 25 minutes
+scan-shift-tests: $(FLOW_RESULTS)/6_final.odb
+	bash tests/scan_damage/run.sh $(FLOW_RESULTS)/6_final.v
 
 # Everything from a clean checkout to GDS, then the whole sign-off and the project's own
 # checks. Each check runs even when one before it fails, and the target fails if any did.
