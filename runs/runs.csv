@@ -7,3 +7,5 @@ place-2b,af2c56a,16,placement,-484,-1044156,34,"gpl 141 (1.05% tiles)",,,35643,6
 place-2,36cc4a4,16,placement with trial global route,-514,-1206000,31,0,,,35724,61,place-3.rst
 place-3,36cc4a4,16,placement with trial global route,-372,-1110447,31,0,,87534,35730,61,place-3.rst
 cts-trial-1,67d0f28,32,clock tree and global route trial,,,,0,,,,64,cts-trial-1.rst
+place-4,5dc769f,16,placement (repair stage),-230,-44782,,,,,35903,49.6,place-4.rst
+place-5,f5724f9,16,placement with trial global route,-99,-77755,19,0,,,36054,49.8,place-4.rst

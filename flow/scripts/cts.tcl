@@ -324,7 +324,9 @@ read_sdc $::env(PRU_SDC)
 estimate_parasitics -placement
 
 # repair
-repair_timing -setup -setup_margin 0
+# With both corners loaded a full setup repair made no progress in 25 minutes from 6,225
+# failing endpoints, so it works on the worst fifth and leaves the rest to global route.
+repair_timing -setup -setup_margin 0 -repair_tns 20 -skip_last_gasp
 # One hold pass can stop short (RSZ-0064) with a few hundred scan inputs left, which a
 # second pass clears.
 repair_timing -hold -hold_margin 10
