@@ -31,12 +31,12 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [dict size $srams]"
 
-# Leaf clusters of up to 30 registers within 60 um. On a trial placement the gated branches,
-# whose registers spread across the middle band, came out about 20 ps tighter at the fast
-# corner than with the default clusters.
+# The tree routes round the SRAMs. With leaf clusters of 30 registers within 60 um and no
+# regard for the macros, the registers' arrivals at SS spread from 370 to 570 ps, and the
+# leaves in the south-east corner came late. With the default clusters and the macros as
+# obstructions they spread from 424 to 546 ps.
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
-  -repair_clock_nets
+  -obstruction_aware -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -324,9 +324,8 @@ read_sdc $::env(PRU_SDC)
 estimate_parasitics -placement
 
 # repair
-# With both corners loaded a full setup repair made no progress in 25 minutes from 6,225
-# failing endpoints, so it works on the worst fifth and leaves the rest to global route.
-repair_timing -setup -setup_margin 0 -repair_tns 20 -skip_last_gasp
+# Setup repair is left to the routed database. With both corners loaded it made no progress
+# in 25 minutes from 6,225 failing endpoints, in buffer removal and then in timing updates.
 # One hold pass can stop short (RSZ-0064) with a few hundred scan inputs left, which a
 # second pass clears.
 repair_timing -hold -hold_margin 10

@@ -34,12 +34,12 @@ if {[catch {global_route -congestion_iterations 100 -congestion_report_file $con
 }
 
 # repair on routed parasitics
+# Setup is repaired on the routed database, as after the tree.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10
 repair_timing -hold -hold_margin 10
 set_placement_padding -global -left 1 -right 1
