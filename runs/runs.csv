@@ -9,3 +9,5 @@ place-3,36cc4a4,16,placement with trial global route,-372,-1110447,31,0,,87534,3
 cts-trial-1,67d0f28,32,clock tree and global route trial,,,,0,,,,64,cts-trial-1.rst
 place-4,5dc769f,16,placement (repair stage),-230,-44782,,,,,35903,49.6,place-4.rst
 place-5,f5724f9,16,placement with trial global route,-99,-77755,19,0,,,36054,49.8,place-4.rst
+full-1,f5724f9,16,clock tree,-276,-634124,-3.5,,,,38578,53,full-pass-1.rst
+full-1,f5724f9,16,global route,-297,-752625,0.3,0,,124310,38762,54,full-pass-1.rst
