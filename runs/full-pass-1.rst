@@ -29,8 +29,8 @@ The spread comes from late leaves, not from the clock gates. The gated registers
 466 to 623 ps (default wire model), while a tenth of the ungated ones are later than 776 ps,
 all on 28 leaves in the south-east corner. One of them (``clkbuf_leaf_161_clk_regs``, which
 clocks the R-channel registers of the read master) is 399 ps behind its parent. Hold at FF
-then failed on 13,462 endpoints by up to 179 ps, most of them ports and scan inputs whose
-register clocks are far from the mean. Two hold passes inserted 25,646 buffers (1,869 um2).
+then failed on 13,462 endpoints by up to 179 ps. The worst is a read-data input port whose
+register clock is far behind the mean. Two hold passes inserted 25,646 buffers (1,869 um2).
 
 Probes of the tree alone, without repair, on place-5:
 
