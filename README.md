@@ -12,28 +12,33 @@ over APB. The block is ASAP7, one flat level with 21 SRAM macros, clocked at
 
 ![placement density of the placed block, north up, bank 0 SRAMs along the north edge, bank 1 along the south, pending buffer in the middle band](doc/images/placed.png)
 
-The picture is the placement density of place-3, drawn by `make place-report`
-(flow/scripts/place_report.tcl).
+The picture is the placement density of place-5 on the 222 x 333 um outline,
+drawn by `make place-report` (flow/scripts/place_report.tcl). Its global-route
+congestion map is doc/images/congestion.png.
 
-The design is **not signed off**. It is at the trial-netlist stage: the RTL
-passes its testbench and is placed on the designed floorplan, and placement
-timing is not yet within the target. Every open item stands in
-`signoff/pending`.
+The design is **not signed off**. The RTL passes its testbench and is placed
+on the designed floorplan, but placement timing is not yet within the target.
+The first full pass (full-1) has a clock tree and a global route, and was in
+detailed routing when this was written. No check of sign-off has a result on
+a final layout yet, and RTL freeze has not been declared. Every open item
+stands in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput on the sustained workload | 64 GB/s | 64.0 GB/s | bench `+test=workload`, commit ffde19f |
-| Hit latency | 7 cycles | 6 cycles | bench `+test=latency`, commit ffde19f |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass, pass, 27 of 30 and 19 of 20 | `make bench`, commit ffde19f |
+| Throughput on the sustained workload | 64 GB/s | 64.0 GB/s | bench `+test=workload`, RTL f5724f9, testbench 6fbcdc9 |
+| Hit latency | 7 cycles | 6 cycles | bench `+test=latency`, same |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass, 99.6% and 99.2%, 27 of 30 and 19 of 20 | `make bench`, same |
 | Four-state reset simulation | no unknown control output | pass | `make four-state`, commit ffde19f |
-| Setup at SS, `func`, after placement | WNS 0 (placement target -50 ps) | -372 ps | runs/place-1.rst (place-3) |
-| Hold at SS, ideal clocks, after placement | 0 | +31 ps | runs/place-1.rst (place-3) |
-| Global-route overflow on the placed design | 0 | 0 | runs/place-1.rst (place-3) |
-| Standard cells | about 50,000 (locked plan 100,000) | 86,313 after synthesis | runs/synth-1.rst (synth-3) |
-| Outline | 1.5:1, 52% utilization | trial 200 x 300 um, 61% after placement | runs/place-1.rst (place-3) |
-| Port budgets, IR drop, SLVT share, DRC, LVS | see the requirements | not yet measured | |
+| Setup at SS, `func`, after placement | WNS 0 (placement target -50 ps) | -99 ps | runs/place-4.rst (place-5) |
+| Setup at SS after global route | WNS 0 | -297 ps, no setup repair | runs/full-pass-1.rst (full-1) |
+| Hold at FF after global route | 0 | +0.3 ps | runs/full-pass-1.rst (full-1) |
+| Global-route overflow | 0 | 0 | runs/full-pass-1.rst (full-1) |
+| Standard cells | about 50,000 (locked plan 100,000) | 88,761 after synthesis, 124,310 at global route | runs/full-pass-1.rst |
+| Outline | 1.5:1, 52% utilization | 222 x 333 um, 49.8% after placement, 54% at global route | runs/place-4.rst, runs/full-pass-1.rst |
+| Scan shift through every chain | 17 chains | 17 of 17 on the placed netlists | runs/scan-shift.rst |
+| Port budgets, clock skew, IR drop, SLVT share, DRC, LVS | see the requirements | no final layout yet | |
 
 ## Layout of the repository
 
@@ -52,7 +57,7 @@ timing is not yet within the target. Every open item stands in
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off), ORFS with
-OpenROAD and Yosys, Verilator, Icarus Verilog, and `rumur` for the protocol
+OpenROAD and Yosys, Verilator, Icarus Verilog 13 or later, jq, and `rumur` for the protocol
 models (`apt-get install rumur`). Only a SIGNOFF PASS from `signoff` counts as
 signed off.
 
@@ -60,21 +65,37 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants, the flow through placement, the early constraint check, the floorplan and scan check, and the four-state reset simulation |
+| `make ci` | the test command: lock, design, bench, coverage and mutants, the flow through placement, the early constraint check, the floorplan and scan check, and the four-state reset simulation |
 | `make bench` | `signoff run signoff/pru.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis through scan stitching, with the placed design's checks |
+| `make final` | clock tree, global and detailed routing, fill, the final database, netlist and GDS |
+| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run, and the project's checks (floorplan, utilization and SLVT share, scan shift, four-state) |
 | `make model` | the Murphi models (outside CI, about six minutes) |
 
-`make ci` took 49 minutes on a clean clone, most of it in timing-driven
-global placement, so it is over the 20 minutes aimed at. `build/` holds every
-generated file and is not committed.
+Stages are rebuilt when the content of their inputs changes, and every stage
+saves its database. `THREADS` sets the flow's thread count (8 by default);
+results repeat exactly only at a fixed count. `make ci` took 49 minutes on a
+clean clone, most of it in timing-driven global placement, so it is over the
+20 minutes aimed at. `build/` holds every generated file and is not committed.
 
 ## Open items
 
-The placed design misses the placement target of -50 ps by about 320 ps.
-The worst paths are logic cones in the RTL (cycle 1 issue, the cycle 3
-context SRAM enables, the cycle 5 egress source select, the replay pick and
-AXI inputs taken through logic before their first register), recorded in
-runs/place-3.rst. The outline has not yet been set for 52% utilization, and
-there is no clock tree, routing, GDS or whole sign-off run of the real design
-yet. `signoff/pending` lists every open check with its figure.
+- Placement timing misses its target of -50 ps by 49 ps (place-5). The worst
+  paths run from the miss entries' valid and allocation flags through the
+  reservations of cycle 3, from the fetch candidate's window compare, and
+  through the egress payload select (runs/place-4.rst).
+- The clock tree spreads the register clocks over about 120 ps at SS, which
+  costs setup, needed 28,000 hold buffers, and will fail sign-off's 30 ps bound
+  on port registers. The tree setting is changed after full-1, and the port
+  registers and the scan chain order still need work (runs/full-pass-1.rst).
+- Setup repair after the tree made no progress with both corners loaded, so
+  it is left to the routed database.
+- The locked limits plan 100,000 cells while the requirements say about
+  50,000. The row `cells_requirement` in `signoff/pending` carries the figure.
+- The scan and four-state simulations need Icarus Verilog 13. CI checks for
+  it.
+- Bench mutants that survive: a pending-buffer write enable during a replay's
+  read and a reset value of the context-queue flag (both changing no output,
+  by reasoning, since the prover could not model the RTL), the high time bits
+  of the fault log (reached only after 2^32 cycles), and a ninth response
+  place for port 1 (the specification leaves that timing free).
