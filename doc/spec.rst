@@ -135,17 +135,18 @@ a paste's first beat, and cycle ``n`` runs from edge ``E(n-1)`` to ``En``.
        second beat of a back-to-back paste is taken at ``E1``.
    * - 2
      - Tag SRAM access. At ``E2`` the four tag words are registered, together
-       with ``win_match[e]`` and ``set_match[e]`` for every miss entry ``e``,
-       compared with the entry as it stands in cycle 2. A port request whose
+       with the request's match against the miss entries as they stand in
+       cycle 2: the reserved ways of its set, and whether an entry holds its
+       window, with that entry's number and way. A port request whose
        second beat has not been taken by ``E1``, or whose set was full in
        cycle 1 (see Issue rule and reservations), is cancelled here, before
        it changes any state, and its reservations are returned. Its ingress
        slot is offered again once the second beat is held.
    * - 3
-     - The fixed cycle, below. Hit or miss, match against the miss entries
-       with the previous cycle's allocations and the current releases,
-       miss-entry allocation, victim choice, park, and the context SRAM
-       enable or the choice of a forwarded context.
+     - The fixed cycle, below. Hit or miss, the entry match corrected for
+       the lookup one cycle ahead, miss-entry allocation, victim choice,
+       park, and the context SRAM enable or the choice of a forwarded
+       context.
    * - 4
      - Context SRAM access. The context is taken from cycle 5 if it holds the
        same set and way, else from the matching write-queue entry, else from
@@ -168,15 +169,19 @@ The fixed cycle
 ~~~~~~~~~~~~~~~
 
 Cycle 3 works from registered tag data only, as the Chejura-PRU requirements
-(Known risks) demand. It first corrects the matches registered at ``E2``:
+(Known risks) demand. The entry match registered at ``E2`` counts the entries
+that are valid in cycle 2 and are not ready for release then, whether or not a
+request parks on them (see Miss entries and victim reservation). These are
+the entries valid in cycle 3, except for the work of the lookup one cycle
+ahead in the same bank, which may have allocated an entry in cycle 2 or parked
+on an entry that would otherwise have been released. That lookup's entry and
+way are registered at the same edge, and cycle 3 adds them:
 
-- An entry allocated in the previous cycle (by either bank) matches when its
-  window equals the request's. The matches registered at ``E2`` cannot have
-  seen it.
-- Every other entry matches only if it is still valid now, so an entry
-  released in cycle 2 or 3 is never matched.
-- The same correction applies to the set matches, which give the set's
-  reserved ways.
+- to the window match, when the two requests have the same window;
+- to the reserved ways, when they have the same set.
+
+The other bank's allocations and parks never match, since the bank is part of
+the set. An entry released at the end of cycle 3 still counts in that cycle.
 
 It then decides the request:
 

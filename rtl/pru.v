@@ -237,7 +237,7 @@ module pru #(
   wire [N*16-1:0] entry_window;
   wire [N*16-1:0] entry_victim;
   wire [N*2-1:0] entry_way;
-  wire [N-1:0]   alloc_prev;
+  wire [N-1:0]   entry_leaving;
   wire [5:0]     release_count;
   wire           wb_done_valid;
   wire [5:0]     wb_done_entry;
@@ -398,7 +398,7 @@ module pru #(
         .entry_valid        (entry_valid),
         .entry_window       (entry_window),
         .entry_way          (entry_way),
-        .alloc_prev         (alloc_prev),
+        .entry_leaving      (entry_leaving),
         .free_entry         (b ? free_high : free_low),
         .free_index         (free_index[6*b +: 6]),
         .alloc_valid        (b_alloc_valid[b]),
@@ -726,7 +726,7 @@ module pru #(
     .entry_window      (entry_window),
     .entry_victim      (entry_victim),
     .entry_way         (entry_way),
-    .alloc_prev        (alloc_prev),
+    .entry_leaving     (entry_leaving),
     .release_count     (release_count)
   );
 

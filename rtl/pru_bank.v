@@ -56,7 +56,7 @@ module pru_bank #(
   input  [MISS_ENTRIES-1:0]    entry_valid,
   input  [MISS_ENTRIES*16-1:0] entry_window,
   input  [MISS_ENTRIES*2-1:0]  entry_way,
-  input  [MISS_ENTRIES-1:0]    alloc_prev,
+  input  [MISS_ENTRIES-1:0]    entry_leaving,
   input  [5:0]                 free_entry,
   input  [5:0]                 free_index,
 
@@ -253,7 +253,7 @@ module pru_bank #(
     .entry_valid   (entry_valid),
     .entry_window  (entry_window),
     .entry_way     (entry_way),
-    .alloc_prev    (alloc_prev),
+    .entry_leaving (entry_leaving),
     .free_entry    (free_entry),
     .free_index    (free_index),
     .s3_may_alloc  (s3_may_alloc),

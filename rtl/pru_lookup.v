@@ -24,7 +24,7 @@ module pru_lookup #(
   input      [MISS_ENTRIES-1:0]    entry_valid,
   input      [MISS_ENTRIES*16-1:0] entry_window,
   input      [MISS_ENTRIES*2-1:0]  entry_way,
-  input      [MISS_ENTRIES-1:0]    alloc_prev,
+  input      [MISS_ENTRIES-1:0]    entry_leaving,
   input      [5:0]             free_entry,
   input      [5:0]             free_index,
 
@@ -101,13 +101,27 @@ module pru_lookup #(
   assign cancel_port = s2_port;
   assign cancel_slot = s2_slot;
 
+  // an entry that may be released in this cycle is left out here; if the
+  // lookup ahead parks on it, it stays and cycle 3 adds it back
   reg [N-1:0] set_match_now;
   reg [N-1:0] win_match_now;
+  reg [3:0]   reserved_now;
+  reg         found_now;
+  reg [5:0]   found_entry_now;
+  reg [1:0]   found_way_now;
   always @* begin : match_entries
     integer i;
+    reserved_now = 4'd0;
+    found_now = 1'b0;
+    found_entry_now = 6'd0;
+    found_way_now = 2'd0;
     for (i = 0; i < N; i = i + 1) begin
-      set_match_now[i] = entry_window[16*i +: 9] == s2_window[8:0];
+      set_match_now[i] = entry_valid[i] & ~entry_leaving[i] & (entry_window[16*i +: 9] == s2_window[8:0]);
       win_match_now[i] = set_match_now[i] & (entry_window[16*i+9 +: 7] == s2_window[15:9]);
+      reserved_now = reserved_now | (set_match_now[i] ? (4'd1 << entry_way[2*i +: 2]) : 4'd0);
+      found_now = found_now | win_match_now[i];
+      found_entry_now = found_entry_now | (win_match_now[i] ? i[5:0] : 6'd0);
+      found_way_now = found_way_now | (win_match_now[i] ? entry_way[2*i +: 2] : 2'd0);
     end
   end
 
@@ -121,8 +135,10 @@ module pru_lookup #(
   reg [5:0]  s3_index;
   reg [1:0]  s3_way;
   reg [31:0] s3_tags;
-  reg [N-1:0] s3_set_match;
-  reg [N-1:0] s3_win_match;
+  reg [3:0]  s3_reserved;
+  reg        s3_found;
+  reg [5:0]  s3_found_entry;
+  reg [1:0]  s3_found_way;
   reg        s3_same_window;
   reg        s3_same_set;
 
@@ -144,8 +160,10 @@ module pru_lookup #(
     s3_index <= s2_index;
     s3_way <= s2_way;
     s3_tags <= {tag_rdata[103:96], tag_rdata[71:64], tag_rdata[39:32], tag_rdata[7:0]};
-    s3_set_match <= set_match_now;
-    s3_win_match <= win_match_now;
+    s3_reserved <= reserved_now;
+    s3_found <= found_now;
+    s3_found_entry <= found_entry_now;
+    s3_found_way <= found_way_now;
     s3_same_window <= s2_window == s3_window;
     s3_same_set <= s2_window[8:0] == s3_window[8:0];
   end
@@ -154,38 +172,20 @@ module pru_lookup #(
   assign s3_set = s3_window[8:1];
 
   // cycle 3: the fixed cycle
-  // the previous allocation of this bank is matched by window, every other
-  // match only counts while its entry is still valid
-  reg       prev_alloc;
+  // the lookup one ahead in this bank may have allocated an entry or kept
+  // one alive by parking on it, after this lookup's matches were formed
+  reg       prev_claim;
   reg [5:0] prev_entry;
   reg [1:0] prev_way;
 
   wire [7:0] set = s3_window[8:1];
-  wire prev_window_hit = prev_alloc & s3_same_window;
-  wire prev_set_hit = prev_alloc & s3_same_set;
+  wire prev_window_hit = prev_claim & s3_same_window;
+  wire prev_set_hit = prev_claim & s3_same_set;
 
-  reg [N-1:0] win_live;
-  reg [N-1:0] set_live;
-  reg [5:0]   live_entry;
-  reg         live_any;
-  reg [3:0]   reserved;
-  always @* begin : correct_matches
-    integer i;
-    live_entry = 6'd0;
-    live_any = 1'b0;
-    reserved = 4'd0;
-    for (i = 0; i < N; i = i + 1) begin
-      win_live[i] = s3_win_match[i] & entry_valid[i] & ~alloc_prev[i];
-      set_live[i] = s3_set_match[i] & entry_valid[i] & ~alloc_prev[i];
-      live_entry = live_entry | (win_live[i] ? i[5:0] : 6'd0);
-      live_any = live_any | win_live[i];
-      reserved = reserved | (set_live[i] ? (4'd1 << entry_way[2*i +: 2]) : 4'd0);
-    end
-    reserved = reserved | (prev_set_hit ? (4'd1 << prev_way) : 4'd0);
-  end
-
-  wire has_entry = live_any | prev_window_hit;
-  wire [5:0] entry_found = prev_window_hit ? prev_entry : live_entry;
+  wire [3:0] reserved = s3_reserved | (prev_set_hit ? (4'd1 << prev_way) : 4'd0);
+  wire has_entry = s3_found | prev_window_hit;
+  wire [5:0] entry_found = prev_window_hit ? prev_entry : s3_found_entry;
+  wire [1:0] entry_found_way = prev_window_hit ? prev_way : s3_found_way;
 
   // tag compare
   wire [3:0] tag_valid;
@@ -317,11 +317,11 @@ module pru_lookup #(
   always @(posedge clk) begin
     if (!rst_n) begin
       s4_valid <= 1'b0;
-      prev_alloc <= 1'b0;
+      prev_claim <= 1'b0;
       turn <= 2'd0;
     end else begin
       s4_valid <= s3_valid;
-      prev_alloc <= alloc_valid;
+      prev_claim <= alloc_valid | park_valid;
       if (s3_valid & act_miss & ~use_empty) begin
         turn <= victim_way + 2'd1;
       end
@@ -329,8 +329,8 @@ module pru_lookup #(
   end
 
   always @(posedge clk) begin
-    prev_entry <= free_entry;
-    prev_way <= alloc_way;
+    prev_entry <= act_park ? entry_found : free_entry;
+    prev_way <= act_park ? entry_found_way : alloc_way;
     s4_act <= act;
     s4_kind <= s3_kind;
     s4_port <= s3_port;

@@ -56,7 +56,7 @@ module pru_mshr #(
   output [MISS_ENTRIES*16-1:0] entry_window,
   output [MISS_ENTRIES*16-1:0] entry_victim,
   output [MISS_ENTRIES*2-1:0]  entry_way,
-  output [MISS_ENTRIES-1:0]    alloc_prev,
+  output [MISS_ENTRIES-1:0]    entry_leaving,
   output [5:0]                release_count
 );
 
@@ -110,12 +110,11 @@ module pru_mshr #(
   reg [5:0]    head [0:N-1];
   reg [5:0]    tail [0:N-1];
   reg [1:0]    inflight [0:N-1];
-  reg [N-1:0]  alloc_prev_q;
   reg [N-1:0]  release_q;
   reg [5:0]    release_count_q;
 
   wire [N-1:0] release_now;
-  wire [N-1:0] alloc_hot;
+  wire [N-1:0] leaving;
   wire [N-1:0] elig0;
   wire [N-1:0] elig1;
 
@@ -160,11 +159,9 @@ module pru_mshr #(
       wire rearm_now = (d0 & done_rearm[0]) | (d1 & done_rearm[1]);
       wire single = head[e] == tail[e];
 
-      assign alloc_hot[e] = a0 | a1;
-
       // free when the list is drained and nothing can still reach the way
-      assign release_now[e] = valid[e] & (state[e] == REPLAY) & ~nonempty[e] & (inflight[e] == 2'd0) &
-                              ~wbp[e] & ~rearm[e] & ~park_any;
+      assign leaving[e] = valid[e] & (state[e] == REPLAY) & ~nonempty[e] & (inflight[e] == 2'd0) & ~wbp[e] & ~rearm[e];
+      assign release_now[e] = leaving[e] & ~park_any;
 
       always @(posedge clk) begin
         if (!rst_n) begin
@@ -245,6 +242,7 @@ module pru_mshr #(
       assign elig1[e] = valid[e] & window[e][0] & (state[e] == REPLAY) & nonempty[e] & ~rearm[e] & ~o1 & ~k1;
 
       assign entry_valid[e] = valid[e];
+      assign entry_leaving[e] = leaving[e];
       assign entry_wbp[e] = wbp[e];
       assign entry_fetch_wait[e] = valid[e] & (state[e] == FETCH_WAIT);
       assign entry_window[16*e +: 16] = window[e];
@@ -351,7 +349,7 @@ module pru_mshr #(
   assign replay_window = {rp_window[1], rp_window[0]};
   assign replay_way = {rp_way[1], rp_way[0]};
 
-  // allocation and release history
+  // release history
   reg [5:0] release_sum;
   always @* begin : count_releases
     integer i;
@@ -363,17 +361,14 @@ module pru_mshr #(
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      alloc_prev_q <= {N{1'b0}};
       release_q <= {N{1'b0}};
       release_count_q <= 6'd0;
     end else begin
-      alloc_prev_q <= alloc_hot;
       release_q <= release_now;
       release_count_q <= release_sum;
     end
   end
 
-  assign alloc_prev = alloc_prev_q;
   assign release_count = release_count_q;
 
 endmodule
