@@ -389,6 +389,15 @@ at once. The fetch of a window therefore always follows the write-back of the
 same window's unit bytes, so the offset and consumed count read back are the
 latest ones.
 
+The read master takes one entry in ``FETCH_WAIT`` a cycle as its candidate,
+in turn. The candidate's window is compared with every entry's victim in the
+next cycle, and the result and the AR address are registered, so the AR is
+issued at the earliest in the third cycle after the entry enters
+``FETCH_WAIT``. The comparison may be a cycle old when it is used. That is
+safe because no write-back of a window can start while the window has an
+entry waiting to fetch: its tag is then valid only in a reserved way, which
+is never a victim.
+
 An entry is released when it is in ``REPLAY``, its list is empty, no replay is
 in flight, ``wb_pending`` is clear, and no request parks on it in cycle 3 of
 that cycle. Its way reservation ends with it.

@@ -43,7 +43,6 @@ module pru_fetch #(
 );
 
   localparam N = MISS_ENTRIES;
-  localparam IW = (N > 32) ? 6 : ((N > 16) ? 5 : 4);
 
   // lowest set bit as a balanced tree, {any, index}
   function [2:0] first8;
@@ -83,8 +82,14 @@ module pru_fetch #(
   reg [5:0]  cand_entry;
   reg [15:0] cand_window;
   reg [5:0]  turn;
+  reg        check_valid;
+  reg [5:0]  check_entry;
+  reg        check_blocked;
+  reg [51:0] check_addr;
 
-  wire [N-1:0] waiting = entry_fetch_wait & ~(cand_valid ? ({{(N-1){1'b0}}, 1'b1} << cand_entry) : {N{1'b0}});
+  wire [N-1:0] cand_hot = cand_valid ? ({{(N-1){1'b0}}, 1'b1} << cand_entry) : {N{1'b0}};
+  wire [N-1:0] check_hot = check_valid ? ({{(N-1){1'b0}}, 1'b1} << check_entry) : {N{1'b0}};
+  wire [N-1:0] waiting = entry_fetch_wait & ~cand_hot & ~check_hot;
 
   reg [63:0] waiting_high;
   reg [63:0] waiting_all;
@@ -118,6 +123,9 @@ module pru_fetch #(
   end
 
   // a fetch waits for the write-back of its own window
+  // The check is registered and used a cycle later. No write-back of the
+  // window can start while its entry waits to fetch, so a stale check can
+  // only hold the fetch a cycle longer.
   reg blocked;
   always @* begin : match_victims
     integer i;
@@ -133,7 +141,18 @@ module pru_fetch #(
 
   wire ar_fire = rd_arvalid & rd_arready;
   wire ar_free = ~ar_valid | rd_arready;
-  wire issue = cand_valid & entry_fetch_wait[cand_entry[IW-1:0]] & ~blocked & ar_free;
+  wire issue = check_valid & ~check_blocked & ar_free;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+    end else begin
+      check_valid <= cand_valid;
+    end
+    check_entry <= cand_entry;
+    check_blocked <= blocked;
+    check_addr <= ctx_base + {32'd0, cand_window[15:1], 5'd0};
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -147,7 +166,7 @@ module pru_fetch #(
 
   always @(posedge clk) begin
     if (issue) begin
-      ar_addr <= ctx_base + {32'd0, cand_window[15:1], 5'd0};
+      ar_addr <= check_addr;
     end
   end
 
@@ -155,7 +174,7 @@ module pru_fetch #(
     if (!rst_n) begin
       ar_id <= 6'd0;
     end else if (issue) begin
-      ar_id <= cand_entry;
+      ar_id <= check_entry;
     end
   end
 
@@ -163,7 +182,7 @@ module pru_fetch #(
   assign rd_araddr = ar_addr;
   assign rd_arid = ar_id;
   assign issue_valid = issue;
-  assign issue_entry = cand_entry;
+  assign issue_entry = check_entry;
 
   // fill queue, {entry, window, way, context}
   wire [151:0] f_fill [0:3];
