@@ -521,9 +521,11 @@ empty. It is loaded into the AW and W registers if they are free in that cycle
 and into the skid register otherwise, and the AW and W registers take the skid
 register first. The ready inputs thus reach only the enables of the two
 registers. Each descriptor carries a one-hot select of its payload source (a
-data-queue slot, a replay data place or a write-back lane), and the slot bits
-of a hit are formed in cycle 4, so the payload select waits on no cycle-5
-decision. A descriptor leaves once both its handshakes have happened. Every B response is first held in a register, and in the next cycle
+data-queue slot, a replay data place or a write-back lane). Its kind and
+select are formed in cycle 4 without the credit check and the dirty bit, so
+the payload select waits on no cycle-5 decision. They are exact for every
+descriptor that is pushed, since a pushed victim read is a write-back and a
+pushed replay is an ack. A descriptor leaves once both its handshakes have happened. Every B response is first held in a register, and in the next cycle
 those with ID 0 are counted for ``STATUS.axi_idle``. Those with ID 1 pop a
 queue of miss-entry numbers kept in write-back order and clear that
 entry's ``wb_pending``.

@@ -188,6 +188,7 @@ module pru_ctx_update #(
   assign park_release_slot = s4_slot;
 
   // stage 5
+  wire        s4_victim_read = (s4_act == A_MISS) | (s4_act == A_FALLOC) | (s4_act == A_REARM);
   reg         s5_valid;
   reg [2:0]   s5_act;
   reg [2:0]   s5_kind;
@@ -201,6 +202,8 @@ module pru_ctx_update #(
   reg [15:0]  s5_victim;
   reg [127:0] s5_context;
   reg [7:0]   s5_slot_hot;
+  reg [3:0]   s5_lane_hot;
+  reg         s5_replay_hit;
   reg         s5_may_push;
 
   always @(posedge clk) begin
@@ -224,7 +227,9 @@ module pru_ctx_update #(
     s5_victim <= s4_victim;
     s5_context <= context4;
     s5_slot_hot <= ((s4_kind == K_PORT) & (s4_act == A_HIT)) ? (8'd1 << {s4_port, s4_slot}) : 8'd0;
-    s5_may_push <= s4_valid & ((s4_act == A_HIT) | (((s4_act == A_MISS) | (s4_act == A_FALLOC) | (s4_act == A_REARM)) & s4_vic_valid));
+    s5_lane_hot <= (s4_victim_read & s4_vic_valid) ? (4'd1 << s4_victim[1:0]) : 4'd0;
+    s5_replay_hit <= (s4_kind != K_PORT) & (s4_act == A_HIT);
+    s5_may_push <= s4_valid & ((s4_act == A_HIT) | (s4_victim_read & s4_vic_valid));
   end
 
   // cycle 5: credit and fault check
@@ -290,17 +295,19 @@ module pru_ctx_update #(
   // not pushed only sends bank 1's push of that cycle through the queue
   assign push_may = s5_may_push;
   assign push_valid = ack | write_back;
-  assign push_kind = write_back ? E_WB : (from_port ? E_SLOT : E_PLACE);
-  assign push_addr = write_back ? back_address : {slot_address, 6'd0};
   assign push_entry = s5_entry;
   assign push_data = {s5_context[127:123], 1'b0, s5_context[121:0]};
   assign push_lane = s5_victim[1:0];
 
-  // payload source, one-hot over {lanes, places, slots}; the slot is known
-  // from cycle 4, so only the write-back and place bits come from cycle 5
-  wire [3:0] place_hot = (s5_hit & ~from_port) ? (4'd1 << {BANK_BIT, free_place}) : 4'd0;
-  wire [3:0] lane_hot = write_back ? (4'd1 << s5_victim[1:0]) : 4'd0;
-  assign push_sel = {lane_hot, place_hot, s5_slot_hot};
+  // kind, address and payload source
+  // These leave out the credit check and the dirty bit, so they come from
+  // cycle 4 flops. They only matter for a descriptor that is pushed, and
+  // then they are exact: a pushed victim read is a write-back, a pushed
+  // replay an ack.
+  wire [3:0] place_hot = s5_replay_hit ? (4'd1 << {BANK_BIT, free_place}) : 4'd0;
+  assign push_kind = s5_victim_read ? E_WB : (from_port ? E_SLOT : E_PLACE);
+  assign push_addr = s5_victim_read ? back_address : {slot_address, 6'd0};
+  assign push_sel = {s5_lane_hot, place_hot, s5_slot_hot};
 
   assign nack_release = s5_valid & s5_hit & nack & from_port;
   assign nack_release_port = s5_port;
