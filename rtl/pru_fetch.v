@@ -250,12 +250,10 @@ module pru_fetch #(
     end
   endgenerate
 
-  wire [151:0] f_head = f_fill[f_issue[1:0]];
-
-  wire f_ready = f_issue != f_write;
   wire f_grant = fill0_grant | fill1_grant;
 
   wire [2:0] f_write_next = f_write + {2'd0, r_held};
+  wire [2:0] f_issue_next = f_issue + {2'd0, f_grant};
   wire [2:0] f_take_next = f_take + {2'd0, fill_take};
   wire [2:0] f_used_next = f_write_next - f_take_next;
 
@@ -275,19 +273,36 @@ module pru_fetch #(
       reads_out <= 7'd0;
     end else begin
       f_write <= f_write_next;
-      f_issue <= f_issue + {2'd0, f_grant};
+      f_issue <= f_issue_next;
       f_take <= f_take_next;
       reads_out <= reads_out + {6'd0, ar_fire} - {6'd0, r_fire};
     end
   end
 
+  // fill request, registered from the next head of the queue so that both
+  // bank arbiters start from flops
+  reg        head_valid;
+  reg [23:0] head;
+
+  wire head_written = r_held & (f_write == f_issue_next);
+  wire [151:0] head_next = head_written ? r_fill : f_fill[f_issue_next[1:0]];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= f_issue_next != f_write_next;
+    end
+    head <= head_next[151:128];
+  end
+
   wire [151:0] f_oldest = f_fill[f_take[1:0]];
 
-  assign fill0_valid = f_ready & ~f_head[130];
-  assign fill1_valid = f_ready & f_head[130];
-  assign fill_entry = f_head[151:146];
-  assign fill_window = f_head[145:130];
-  assign fill_way = f_head[129:128];
+  assign fill0_valid = head_valid & ~head[2];
+  assign fill1_valid = head_valid & head[2];
+  assign fill_entry = head[23:18];
+  assign fill_window = head[17:2];
+  assign fill_way = head[1:0];
   assign fill_context = f_oldest[127:0];
 
   assign data_valid = r_held;
