@@ -72,9 +72,11 @@ Bits     Field
 
 The four tag SRAMs of a bank (``u_tag_b{b}_w{w}``) are read together, one per
 way. The context of set ``s``, way ``w`` is stored in context SRAM ``m = (w + s)
-mod 4`` of its bank (``u_ctx_b{b}_m{m}``) at address ``s``. Only the way that
-hits, or the victim on a miss, is read, so a paste costs its bank one context
-read and one write rather than four reads.
+mod 4`` of its bank (``u_ctx_b{b}_m{m}``) at address ``s``. A lookup reads
+only the valid ways of its set that are not reserved, without waiting for the
+tag compare (see The fixed cycle). When a set holds one window, as it does in
+the sustained workload, a paste costs its bank one context read and one write
+rather than four reads.
 
 The rotation spreads traffic that fills one way of many sets, such as
 consecutive windows after a reset, over all four macros. At one paste per
@@ -217,13 +219,15 @@ set is held in cycle 1 or cancelled in cycle 2.
 
 When cycle 4 or cycle 5 holds the same set and way, or a valid write-queue
 entry does, the newer context is forwarded in cycle 4 and the SRAM data is not
-used. The macro enables do not wait for that match, nor for the check against
-the miss entries. A port or flush lookup reads the macro of its hit way, or on
-a miss the macros of every valid way that is not reserved, and a replay reads
-the macro of its own way. The read is formed for each way beside the tag
-compare and then rotated onto its macro, so the tag compare reaches the macro
-enables and addresses through only a few gates. Data from a read that is not
-needed is never used.
+used. The macro enables wait neither for that match, nor for the check against
+the miss entries, nor for the tag compare. A port or flush lookup reads the
+macros of every valid way that is not reserved, which include its hit way and
+any victim that must be written back, and a replay reads the macro of its own
+way. The read is formed for each way from the tag valid bits and the
+reserved ways and then rotated onto its macro. Data from a read that is not
+needed is never used. In a set that holds several windows this reads more
+macros than the lookup needs, and a queued write waits while its macro is
+read (see Forwarding and the write queue).
 
 
 Memories

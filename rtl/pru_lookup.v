@@ -290,14 +290,14 @@ module pru_lookup #(
   wire [7:0] fwd_queue = near_queue[read_way];
 
   // macro enables
-  // The macros read a superset of the ways that the lookup needs: the hit way,
-  // or on a miss every valid free way, with no check for a parked window or a
-  // forward. The enables and addresses then wait only on the tag compare and
-  // the reservations. Data from a read that was not needed is never used.
+  // A port or flush lookup reads every valid way that is not reserved, which
+  // holds the hit way and any victim that needs a write-back. The enables
+  // and addresses then wait on neither the tag compare nor a check for a
+  // parked window or a forward. Data from a read that was not needed is
+  // never used.
   wire [3:0] replay_hot = 4'd1 << s3_way;
   wire lookup_read = s3_valid & (is_port | is_flush);
-  wire [3:0] miss_read = (is_port & ~hit) ? (tag_valid & ~reserved) : 4'd0;
-  wire [3:0] read_ways = (s3_valid & is_replay) ? replay_hot : (lookup_read ? (hit_ways | miss_read) : 4'd0);
+  wire [3:0] read_ways = (s3_valid & is_replay) ? replay_hot : (lookup_read ? (tag_valid & ~reserved) : 4'd0);
 
   reg [3:0] read_macros;
   always @* begin
