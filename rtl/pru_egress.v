@@ -90,7 +90,12 @@ module pru_egress #(
   // the push select follows push0_may, so a bank 1 push behind a bank 0
   // NACK goes through the queue; a replay payload is written into its place
   // at the push edge, so a replay descriptor always passes through the queue
-  wire q_empty = q_count == 4'd0;
+  // the head's select and kind are also kept in registers, so the payload
+  // select fans out from flops rather than from the head pointer's mux
+  reg        q_empty;
+  reg [15:0] head_sel;
+  reg [1:0]  head_kind;
+
   wire first_is_push0 = push0_may;
   wire [1:0] first_kind = first_is_push0 ? push0_kind : push1_kind;
   wire first_valid = first_is_push0 ? push0_valid : push1_valid;
@@ -101,8 +106,8 @@ module pru_egress #(
   wire [205:0] push1_desc = {push1_sel, push1_kind, push1_addr, push1_entry, push1_data, push1_lane};
   wire [205:0] load_desc = ~q_empty ? q_desc[q_head] : (first_is_push0 ? push0_desc : push1_desc);
 
-  wire [15:0]  load_sel = load_desc[205:190];
-  wire [1:0]   load_kind = load_desc[189:188];
+  wire [15:0]  load_sel = ~q_empty ? head_sel : (first_is_push0 ? push0_sel : push1_sel);
+  wire [1:0]   load_kind = ~q_empty ? head_kind : first_kind;
   wire [51:0]  load_addr = load_desc[187:136];
   wire [5:0]   load_entry = load_desc[135:130];
   wire [127:0] load_data = load_desc[129:2];
@@ -115,17 +120,27 @@ module pru_egress #(
   wire enq1 = push1_valid & ~direct1;
   wire [2:0] enq1_at = q_tail + {2'd0, enq0};
   wire pop = load & ~q_empty;
+  wire [2:0] head_next = q_head + {2'd0, pop};
+  wire [3:0] count_next = q_count + {3'd0, enq0} + {3'd0, enq1} - {3'd0, pop};
+
+  // an emptied queue takes its new head from this cycle's push
+  wire empties = q_count == {3'd0, pop};
+  wire [205:0] head_desc_next = empties ? (enq0 ? push0_desc : push1_desc) : q_desc[head_next];
 
   always @(posedge clk) begin
     if (!rst_n) begin
       q_head <= 3'd0;
       q_tail <= 3'd0;
       q_count <= 4'd0;
+      q_empty <= 1'b1;
     end else begin
-      q_head <= q_head + {2'd0, pop};
+      q_head <= head_next;
       q_tail <= q_tail + {2'd0, enq0} + {2'd0, enq1};
-      q_count <= q_count + {3'd0, enq0} + {3'd0, enq1} - {3'd0, pop};
+      q_count <= count_next;
+      q_empty <= count_next == 4'd0;
     end
+    head_sel <= head_desc_next[205:190];
+    head_kind <= head_desc_next[189:188];
   end
 
   genvar d;
