@@ -156,8 +156,18 @@ module pru_bank_arb #(
     end
   end
 
-  assign full_hold[0] = s2_valid & (s2_kind == K_PORT) & s2_full & ~s2_port;
-  assign full_hold[1] = s2_valid & (s2_kind == K_PORT) & s2_full & s2_port;
+  // the cancel of a port paste to a full set, registered per port at the grant
+  reg [1:0] s2_hold;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      s2_hold <= 2'd0;
+    end else begin
+      s2_hold <= {g_p1 & p1_full, g_p0 & p0_full};
+    end
+  end
+
+  assign full_hold = s2_hold;
 
   assign p0_grant = g_p0;
   assign p1_grant = g_p1;
