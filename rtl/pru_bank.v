@@ -150,6 +150,7 @@ module pru_bank #(
   wire [2:0]  s4_kind;
   wire        s4_port;
   wire [1:0]  s4_slot;
+  wire [7:0]  s4_slot_hot;
   wire [15:0] s4_window;
   wire [15:0] s4_tag;
   wire [5:0]  s4_entry;
@@ -293,6 +294,7 @@ module pru_bank #(
     .s4_kind       (s4_kind),
     .s4_port       (s4_port),
     .s4_slot       (s4_slot),
+    .s4_slot_hot   (s4_slot_hot),
     .s4_window     (s4_window),
     .s4_tag        (s4_tag),
     .s4_entry      (s4_entry),
@@ -316,6 +318,7 @@ module pru_bank #(
     .s4_kind            (s4_kind),
     .s4_port            (s4_port),
     .s4_slot            (s4_slot),
+    .s4_slot_hot        (s4_slot_hot),
     .s4_window          (s4_window),
     .s4_tag             (s4_tag),
     .s4_entry           (s4_entry),

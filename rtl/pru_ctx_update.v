@@ -11,6 +11,7 @@ module pru_ctx_update #(
   input  [2:0]    s4_kind,
   input           s4_port,
   input  [1:0]    s4_slot,
+  input  [7:0]    s4_slot_hot,
   input  [15:0]   s4_window,
   input  [15:0]   s4_tag,
   input  [5:0]    s4_entry,
@@ -174,7 +175,16 @@ module pru_ctx_update #(
   // cycle 4: pending pair
   wire park4 = s4_valid & ((s4_act == A_PARK) | (s4_act == A_MISS)) & (s4_kind == K_PORT);
   wire replay4 = s4_valid & ((s4_kind == K_RPASTE) | (s4_kind == K_RFLUSH));
-  wire [511:0] park_data = slot_data[512*{s4_port, s4_slot} +: 512];
+  // the data-queue slot is also registered one-hot, so the wide select
+  // starts from flops of its own that can sit beside the data queues
+  reg [511:0] park_data;
+  always @* begin : select_park
+    integer i;
+    park_data = 512'd0;
+    for (i = 0; i < 8; i = i + 1) begin
+      park_data = park_data | (s4_slot_hot[i] ? slot_data[512*i +: 512] : 512'd0);
+    end
+  end
 
   assign pend_ce = park4 | (s4_valid & (s4_kind == K_RPASTE));
   assign pend_we = park4;
@@ -226,7 +236,7 @@ module pru_ctx_update #(
     s5_vic_valid <= s4_vic_valid;
     s5_victim <= s4_victim;
     s5_context <= context4;
-    s5_slot_hot <= ((s4_kind == K_PORT) & (s4_act == A_HIT)) ? (8'd1 << {s4_port, s4_slot}) : 8'd0;
+    s5_slot_hot <= ((s4_kind == K_PORT) & (s4_act == A_HIT)) ? s4_slot_hot : 8'd0;
     s5_lane_hot <= (s4_victim_read & s4_vic_valid) ? (4'd1 << s4_victim[1:0]) : 4'd0;
     s5_replay_hit <= (s4_kind != K_PORT) & (s4_act == A_HIT);
     s5_may_push <= s4_valid & ((s4_act == A_HIT) | (s4_victim_read & s4_vic_valid));

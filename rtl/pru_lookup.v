@@ -68,6 +68,7 @@ module pru_lookup #(
   output reg [2:0]             s4_kind,
   output reg                   s4_port,
   output reg [1:0]             s4_slot,
+  output reg [7:0]             s4_slot_hot,
   output reg [15:0]            s4_window,
   output reg [15:0]            s4_tag,
   output reg [5:0]             s4_entry,
@@ -335,6 +336,7 @@ module pru_lookup #(
     s4_kind <= s3_kind;
     s4_port <= s3_port;
     s4_slot <= s3_slot;
+    s4_slot_hot <= 8'd1 << {s3_port, s3_slot};
     s4_window <= s3_window;
     s4_tag <= s3_tag;
     s4_entry <= (act_miss | act_falloc) ? free_entry : (act_park ? entry_found : s3_entry);
