@@ -81,11 +81,13 @@ module pru_fetch #(
   reg        cand_valid;
   reg [5:0]  cand_entry;
   reg [15:0] cand_window;
+  reg [1:0]  cand_way;
   reg [5:0]  turn;
   reg        check_valid;
   reg [5:0]  check_entry;
   reg        check_blocked;
   reg [51:0] check_addr;
+  reg [17:0] check_info;
 
   wire [N-1:0] cand_hot = cand_valid ? ({{(N-1){1'b0}}, 1'b1} << cand_entry) : {N{1'b0}};
   wire [N-1:0] check_hot = check_valid ? ({{(N-1){1'b0}}, 1'b1} << check_entry) : {N{1'b0}};
@@ -120,6 +122,7 @@ module pru_fetch #(
     end
     cand_entry <= pick;
     cand_window <= entry_window[16*pick +: 16];
+    cand_way <= entry_way[2*pick +: 2];
   end
 
   // a fetch waits for the write-back of its own window
@@ -152,6 +155,23 @@ module pru_fetch #(
     check_entry <= cand_entry;
     check_blocked <= blocked;
     check_addr <= ctx_base + {32'd0, cand_window[15:1], 5'd0};
+    check_info <= {cand_window, cand_way};
+  end
+
+  // window and way of each outstanding read, by ID
+  // The R stage sits at the east edge and the entries far to the west, so
+  // the fields are kept here from the AR issue rather than read back through
+  // the returned ID. An entry's window and way do not change while it
+  // fetches.
+  reg [17:0] read_info [0:N-1];
+
+  always @(posedge clk) begin : keep_info
+    integer i;
+    for (i = 0; i < N; i = i + 1) begin
+      if (issue & (check_entry == i)) begin
+        read_info[i] <= check_info;
+      end
+    end
   end
 
   always @(posedge clk) begin
@@ -218,7 +238,8 @@ module pru_fetch #(
     r_data <= rd_rdata;
   end
 
-  wire [15:0] r_window = entry_window[16*r_id +: 16];
+  wire [17:0] r_info = read_info[r_id];
+  wire [15:0] r_window = r_info[17:2];
   wire r_error = r_resp != 2'd0;
   wire [127:0] r_half = r_window[0] ? r_data[255:128] : r_data[127:0];
 
@@ -227,7 +248,7 @@ module pru_fetch #(
   // memory
   wire [127:0] r_context = r_error ? {4'b0001, 124'd0} : {r_half[127:125], 1'b0, r_half[123:0]};
 
-  wire [151:0] r_fill = {r_id, r_window, entry_way[2*r_id +: 2], r_context};
+  wire [151:0] r_fill = {r_id, r_info, r_context};
 
   genvar f;
   generate
