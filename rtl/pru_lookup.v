@@ -268,27 +268,32 @@ module pru_lookup #(
   assign ret_rsp_port = s3_port;
 
   // context read or forward
+  // the forward matches are formed for every way and then picked by the
+  // read way, one-hot, so the tag compare meets them only at the end
   wire s4_hold = s4_valid & ((s4_act == A_HIT) | (s4_act == A_FILL));
   wire [1:0] read_way = is_replay ? s3_way : (act_miss ? victim_way : hit_way);
+  wire [3:0] replay_hot = 4'd1 << s3_way;
+  wire [3:0] read_hot = is_replay ? replay_hot : (act_miss ? (4'd1 << victim_way) : hit_ways);
 
   reg [3:0] near_c4;
   reg [3:0] near_c5;
-  reg [7:0] near_queue [0:3];
+  reg [3:0] near_queue;
   always @* begin : match_forward
     integer i;
     integer k;
     for (i = 0; i < 4; i = i + 1) begin
       near_c4[i] = s4_hold & (s4_window[8:1] == set) & (s4_way == i[1:0]);
       near_c5[i] = s5_hold & (s5_set == set) & (s5_way == i[1:0]);
+      near_queue[i] = 1'b0;
       for (k = 0; k < 8; k = k + 1) begin
-        near_queue[i][k] = queue_valid[k] & (queue_set[8*k +: 8] == set) & (queue_way[2*k +: 2] == i[1:0]);
+        near_queue[i] = near_queue[i] | (queue_valid[k] & (queue_set[8*k +: 8] == set) & (queue_way[2*k +: 2] == i[1:0]));
       end
     end
   end
 
-  wire fwd_c4 = near_c4[read_way];
-  wire fwd_c5 = near_c5[read_way];
-  wire [7:0] fwd_queue = near_queue[read_way];
+  wire fwd_c4 = |(near_c4 & read_hot);
+  wire fwd_c5 = |(near_c5 & read_hot);
+  wire fwd_queue = |(near_queue & read_hot);
 
   // macro enables
   // A port or flush lookup reads every valid way that is not reserved, which
@@ -296,7 +301,6 @@ module pru_lookup #(
   // and addresses then wait on neither the tag compare nor a check for a
   // parked window or a forward. Data from a read that was not needed is
   // never used.
-  wire [3:0] replay_hot = 4'd1 << s3_way;
   wire lookup_read = s3_valid & (is_port | is_flush);
   wire [3:0] read_ways = (s3_valid & is_replay) ? replay_hot : (lookup_read ? (tag_valid & ~reserved) : 4'd0);
 
@@ -345,7 +349,7 @@ module pru_lookup #(
     s4_vic_valid <= act_miss ? victim_valid : 1'b1;
     s4_victim <= act_miss ? victim_window : s3_window;
     s4_from_c5 <= fwd_c4;
-    s4_from_queue <= ~fwd_c4 & (fwd_c5 | (|fwd_queue));
+    s4_from_queue <= ~fwd_c4 & (fwd_c5 | fwd_queue);
   end
 
 endmodule
