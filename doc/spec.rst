@@ -454,7 +454,11 @@ picked and on offer are left out of the next pick whether or not they are
 granted, so an entry replays at most one request every three cycles. The index returns to the free list only after the replay has read
 its payload in cycle 4, so a park in between cannot overwrite that payload. A
 replayed paste always uses the entry's way and ends as a hit or a NACK. Parking appends to the tail in cycle 3, the link being written at ``E3``
-and the payload in cycle 4.
+and the payload in cycle 4. The tail and whether the list is empty are taken
+with the entry match in cycle 2, or from the lookup one ahead when it parked
+on the same entry. A replay that empties the list in cycle 2 then leaves a
+link written into the pending entry it popped, whose link is never read
+again.
 
 The pending buffer has 64 entries per bank. Each entry keeps its next index,
 its kind (paste or flush), its origin port and its sender tag in flops, and

@@ -238,6 +238,8 @@ module pru #(
   wire [N*16-1:0] entry_victim;
   wire [N*2-1:0] entry_way;
   wire [N-1:0]   entry_leaving;
+  wire [N-1:0]   entry_nonempty;
+  wire [N*6-1:0] entry_tail;
   wire [5:0]     release_count;
   wire           wb_done_valid;
   wire [5:0]     wb_done_entry;
@@ -399,6 +401,8 @@ module pru #(
         .entry_window       (entry_window),
         .entry_way          (entry_way),
         .entry_leaving      (entry_leaving),
+        .entry_nonempty     (entry_nonempty),
+        .entry_tail         (entry_tail),
         .free_entry         (b ? free_high : free_low),
         .free_index         (free_index[6*b +: 6]),
         .alloc_valid        (b_alloc_valid[b]),
@@ -409,6 +413,8 @@ module pru #(
         .alloc_park         (b_alloc_park[b]),
         .park_valid         (b_park_valid[b]),
         .park_entry         (b_park_entry[6*b +: 6]),
+        .link_valid         (link_valid[b]),
+        .link_tail          (link_tail[6*b +: 6]),
         .pend_alloc         (b_pend_alloc[b]),
         .pend_flush         (b_pend_flush[b]),
         .pend_port          (b_pend_port[b]),
@@ -696,8 +702,6 @@ module pru #(
     .park_valid        (b_park_valid),
     .park_entry        (b_park_entry),
     .park_index        (free_index),
-    .link_valid        (link_valid),
-    .link_tail         (link_tail),
     .done_valid        (b_done_valid),
     .done_entry        (b_done_entry),
     .done_rearm        (b_done_rearm),
@@ -727,6 +731,8 @@ module pru #(
     .entry_victim      (entry_victim),
     .entry_way         (entry_way),
     .entry_leaving     (entry_leaving),
+    .entry_nonempty    (entry_nonempty),
+    .entry_tail        (entry_tail),
     .release_count     (release_count)
   );
 

@@ -25,6 +25,8 @@ module pru_lookup #(
   input      [MISS_ENTRIES*16-1:0] entry_window,
   input      [MISS_ENTRIES*2-1:0]  entry_way,
   input      [MISS_ENTRIES-1:0]    entry_leaving,
+  input      [MISS_ENTRIES-1:0]    entry_nonempty,
+  input      [MISS_ENTRIES*6-1:0]  entry_tail,
   input      [5:0]             free_entry,
   input      [5:0]             free_index,
 
@@ -39,6 +41,8 @@ module pru_lookup #(
   output                       alloc_park,
   output                       park_valid,
   output     [5:0]             park_entry,
+  output                       link_valid,
+  output     [5:0]             link_tail,
   output                       pend_alloc,
   output                       pend_flush,
   output                       pend_port,
@@ -110,12 +114,16 @@ module pru_lookup #(
   reg         found_now;
   reg [5:0]   found_entry_now;
   reg [1:0]   found_way_now;
+  reg         found_nonempty_now;
+  reg [5:0]   found_tail_now;
   always @* begin : match_entries
     integer i;
     reserved_now = 4'd0;
     found_now = 1'b0;
     found_entry_now = 6'd0;
     found_way_now = 2'd0;
+    found_nonempty_now = 1'b0;
+    found_tail_now = 6'd0;
     for (i = 0; i < N; i = i + 1) begin
       set_match_now[i] = entry_valid[i] & ~entry_leaving[i] & (entry_window[16*i +: 9] == s2_window[8:0]);
       win_match_now[i] = set_match_now[i] & (entry_window[16*i+9 +: 7] == s2_window[15:9]);
@@ -123,6 +131,8 @@ module pru_lookup #(
       found_now = found_now | win_match_now[i];
       found_entry_now = found_entry_now | (win_match_now[i] ? i[5:0] : 6'd0);
       found_way_now = found_way_now | (win_match_now[i] ? entry_way[2*i +: 2] : 2'd0);
+      found_nonempty_now = found_nonempty_now | (win_match_now[i] & entry_nonempty[i]);
+      found_tail_now = found_tail_now | (win_match_now[i] ? entry_tail[6*i +: 6] : 6'd0);
     end
   end
 
@@ -140,6 +150,8 @@ module pru_lookup #(
   reg        s3_found;
   reg [5:0]  s3_found_entry;
   reg [1:0]  s3_found_way;
+  reg        s3_found_nonempty;
+  reg [5:0]  s3_found_tail;
   reg        s3_same_window;
   reg        s3_same_set;
 
@@ -165,6 +177,8 @@ module pru_lookup #(
     s3_found <= found_now;
     s3_found_entry <= found_entry_now;
     s3_found_way <= found_way_now;
+    s3_found_nonempty <= found_nonempty_now;
+    s3_found_tail <= found_tail_now;
     s3_same_window <= s2_window == s3_window;
     s3_same_set <= s2_window[8:0] == s3_window[8:0];
   end
@@ -178,6 +192,8 @@ module pru_lookup #(
   reg       prev_claim;
   reg [5:0] prev_entry;
   reg [1:0] prev_way;
+  reg       prev_linked;
+  reg [5:0] prev_index;
 
   wire [7:0] set = s3_window[8:1];
   wire prev_window_hit = prev_claim & s3_same_window;
@@ -253,6 +269,14 @@ module pru_lookup #(
   assign alloc_park = act_miss;
   assign park_valid = s3_valid & act_park;
   assign park_entry = entry_found;
+
+  // list link of a park
+  // The tail and list flag come from cycle 2, or from the lookup one ahead
+  // when it parked on the same entry. A replay that empties the list in
+  // cycle 2 leaves the flag set, which only writes the link of the popped
+  // pending entry, whose link is never read again.
+  assign link_valid = park_valid & (prev_window_hit ? prev_linked : s3_found_nonempty);
+  assign link_tail = prev_window_hit ? prev_index : s3_found_tail;
   assign pend_alloc = s3_valid & (act_park | act_miss);
   assign pend_flush = is_flush;
   assign pend_port = s3_port;
@@ -323,10 +347,12 @@ module pru_lookup #(
     if (!rst_n) begin
       s4_valid <= 1'b0;
       prev_claim <= 1'b0;
+      prev_linked <= 1'b0;
       turn <= 2'd0;
     end else begin
       s4_valid <= s3_valid;
       prev_claim <= alloc_valid | park_valid;
+      prev_linked <= pend_alloc;
       if (s3_valid & act_miss & ~use_empty) begin
         turn <= victim_way + 2'd1;
       end
@@ -336,6 +362,7 @@ module pru_lookup #(
   always @(posedge clk) begin
     prev_entry <= act_park ? entry_found : free_entry;
     prev_way <= act_park ? entry_found_way : alloc_way;
+    prev_index <= free_index;
     s4_act <= act;
     s4_kind <= s3_kind;
     s4_port <= s3_port;

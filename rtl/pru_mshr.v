@@ -22,8 +22,6 @@ module pru_mshr #(
   input  [1:0]                park_valid,
   input  [11:0]               park_entry,
   input  [11:0]               park_index,
-  output [1:0]                link_valid,
-  output [11:0]               link_tail,
 
   input  [1:0]                done_valid,
   input  [11:0]               done_entry,
@@ -57,6 +55,8 @@ module pru_mshr #(
   output [MISS_ENTRIES*16-1:0] entry_victim,
   output [MISS_ENTRIES*2-1:0]  entry_way,
   output [MISS_ENTRIES-1:0]    entry_leaving,
+  output [MISS_ENTRIES-1:0]    entry_nonempty,
+  output [MISS_ENTRIES*6-1:0]  entry_tail,
   output [5:0]                release_count
 );
 
@@ -243,6 +243,8 @@ module pru_mshr #(
 
       assign entry_valid[e] = valid[e];
       assign entry_leaving[e] = leaving[e];
+      assign entry_nonempty[e] = nonempty[e];
+      assign entry_tail[6*e +: 6] = tail[e];
       assign entry_wbp[e] = wbp[e];
       assign entry_fetch_wait[e] = valid[e] & (state[e] == FETCH_WAIT);
       assign entry_window[16*e +: 16] = window[e];
@@ -288,12 +290,6 @@ module pru_mshr #(
 
   assign free_low = low_found[5:0];
   assign free_high = last_entry - high_found[5:0];
-
-  // park links
-  assign link_valid[0] = park_valid[0] & nonempty[park_entry[IW-1:0]];
-  assign link_valid[1] = park_valid[1] & nonempty[park_entry[IW+5:6]];
-  assign link_tail[5:0] = tail[park_entry[IW-1:0]];
-  assign link_tail[11:6] = tail[park_entry[IW+5:6]];
 
   // replay candidates, one registered per bank
   // the pick is registered before its list head and fields are read, and
