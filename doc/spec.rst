@@ -139,7 +139,8 @@ a paste's first beat, and cycle ``n`` runs from edge ``E(n-1)`` to ``En``.
      - Tag SRAM access. At ``E2`` the four tag words are registered, together
        with the request's match against the miss entries as they stand in
        cycle 2: the reserved ways of its set, and whether an entry holds its
-       window, with that entry's number and way. A port request whose
+       window, with that entry's number and way. The context SRAM reads of
+       cycle 3 are registered as well. A port request whose
        second beat has not been taken by ``E1``, or whose set was full in
        cycle 1 (see Issue rule and reservations), is cancelled here, before
        it changes any state, and its reservations are returned. Its ingress
@@ -147,8 +148,8 @@ a paste's first beat, and cycle ``n`` runs from edge ``E(n-1)`` to ``En``.
    * - 3
      - The fixed cycle, below. Hit or miss, the entry match corrected for
        the lookup one cycle ahead, miss-entry allocation, victim choice,
-       park, and the context SRAM enable or the choice of a forwarded
-       context.
+       park, the context SRAM reads registered at ``E2``, and the choice of
+       a forwarded context.
    * - 4
      - Context SRAM access. The context is taken from cycle 5 if it holds the
        same set and way, else from the matching write-queue entry, else from
@@ -221,13 +222,16 @@ When cycle 4 or cycle 5 holds the same set and way, or a valid write-queue
 entry does, the newer context is forwarded in cycle 4 and the SRAM data is not
 used. The macro enables wait neither for that match, nor for the check against
 the miss entries, nor for the tag compare. A port or flush lookup reads the
-macros of every valid way that is not reserved, which include its hit way and
-any victim that must be written back, and a replay reads the macro of its own
-way. The read is formed for each way from the tag valid bits and the
-reserved ways and then rotated onto its macro. Data from a read that is not
-needed is never used. In a set that holds several windows this reads more
-macros than the lookup needs, and a queued write waits while its macro is
-read (see Forwarding and the write queue).
+macros of every valid way that is not reserved as the match registered at
+``E2`` gives it, which include its hit way and any victim that must be
+written back, and a replay reads the macro of its own way. The reads are
+formed in cycle 2 from the valid bits of the tag words as they leave the tag
+SRAMs, rotated onto their macros and registered at ``E2``, so the macro
+enables of cycle 3 come from flops. A way that the lookup one cycle ahead
+reserves in cycle 2 is read as well. Data from a read that is not needed is
+never used. In a set that holds several windows this reads more macros than
+the lookup needs, and a queued write waits while its macro is read (see
+Forwarding and the write queue).
 
 
 Memories

@@ -136,7 +136,29 @@ module pru_lookup #(
     end
   end
 
+  // context macro reads for cycle 3
+  // A port or flush lookup reads every valid way that is not reserved, which
+  // holds the hit way and any victim that needs a write-back, so the reads
+  // are known from the tag valid bits in cycle 2 and registered. A way that
+  // the lookup one ahead reserves meanwhile is read as well. Data from a
+  // read that is not needed is never used.
+  wire [3:0] tag_valid_now = {tag_rdata[103], tag_rdata[71], tag_rdata[39], tag_rdata[7]};
+  wire s2_lookup = (s2_kind == K_PORT) | (s2_kind == K_FLUSH);
+  wire s2_replay = (s2_kind == K_RPASTE) | (s2_kind == K_RFLUSH);
+  wire [3:0] ways_now = s2_lookup ? (tag_valid_now & ~reserved_now) : (s2_replay ? (4'd1 << s2_way) : 4'd0);
+
+  reg [3:0] macros_now;
+  always @* begin
+    case (s2_window[2:1])
+      2'd0: macros_now = ways_now;
+      2'd1: macros_now = {ways_now[2:0], ways_now[3]};
+      2'd2: macros_now = {ways_now[1:0], ways_now[3:2]};
+      default: macros_now = {ways_now[0], ways_now[3:1]};
+    endcase
+  end
+
   reg        s3_valid;
+  reg [3:0]  s3_read;
   reg [2:0]  s3_kind;
   reg        s3_port;
   reg [1:0]  s3_slot;
@@ -158,8 +180,10 @@ module pru_lookup #(
   always @(posedge clk) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
+      s3_read <= 4'd0;
     end else begin
       s3_valid <= s2_valid & ~cancel_valid;
+      s3_read <= (s2_valid & ~cancel_valid) ? macros_now : 4'd0;
     end
   end
 
@@ -319,26 +343,7 @@ module pru_lookup #(
   wire fwd_c5 = |(near_c5 & read_hot);
   wire fwd_queue = |(near_queue & read_hot);
 
-  // macro enables
-  // A port or flush lookup reads every valid way that is not reserved, which
-  // holds the hit way and any victim that needs a write-back. The enables
-  // and addresses then wait on neither the tag compare nor a check for a
-  // parked window or a forward. Data from a read that was not needed is
-  // never used.
-  wire lookup_read = s3_valid & (is_port | is_flush);
-  wire [3:0] read_ways = (s3_valid & is_replay) ? replay_hot : (lookup_read ? (tag_valid & ~reserved) : 4'd0);
-
-  reg [3:0] read_macros;
-  always @* begin
-    case (set[1:0])
-      2'd0: read_macros = read_ways;
-      2'd1: read_macros = {read_ways[2:0], read_ways[3]};
-      2'd2: read_macros = {read_ways[1:0], read_ways[3:2]};
-      default: read_macros = {read_ways[0], read_ways[3:1]};
-    endcase
-  end
-
-  assign ctx_read = read_macros;
+  assign ctx_read = s3_read;
   assign ctx_read_set = set;
   assign ctx_read_valid = s3_valid;
 
