@@ -451,11 +451,12 @@ fill passes cycle 3.
 
 In ``REPLAY`` the entry's list head is issued through the bank arbiter, one
 request at a time in list order, and its pending index leaves the list when it
-is issued. Each bank picks one entry a cycle to offer. The pick is registered,
-its list head and the head's pending fields are read and registered in the
+is issued. Each bank picks one entry a cycle to offer. The pick is registered
+with its list head, the head's pending fields are read and registered in the
 next cycle, and the arbiter is offered them in the cycle after. The entries
 picked and on offer are left out of the next pick whether or not they are
-granted, so an entry replays at most one request every three cycles. The index returns to the free list only after the replay has read
+granted, so an entry replays at most one request every three cycles, and the
+head of a picked entry cannot change before its offer. The index returns to the free list only after the replay has read
 its payload in cycle 4, so a park in between cannot overwrite that payload. A
 replayed paste always uses the entry's way and ends as a hit or a NACK. Parking appends to the tail in cycle 3, the link being written at ``E3``
 and the payload in cycle 4. The tail and whether the list is empty are taken

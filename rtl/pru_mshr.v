@@ -120,6 +120,7 @@ module pru_mshr #(
 
   reg [1:0]  pk_valid;
   reg [5:0]  pk_entry [0:1];
+  reg [5:0]  pk_index [0:1];
   reg [1:0]  rp_valid;
   reg [1:0]  rp_wbp;
   reg [5:0]  rp_entry [0:1];
@@ -292,9 +293,10 @@ module pru_mshr #(
   assign free_high = last_entry - high_found[5:0];
 
   // replay candidates, one registered per bank
-  // the pick is registered before its list head and fields are read, and
-  // the entries picked and on offer are left out of the next pick whether
-  // or not they are granted, which keeps the grant out of this path
+  // the pick is registered with its list head, whose pending fields are read
+  // in the next cycle; the entries picked and on offer are left out of the
+  // next pick whether or not they are granted, which keeps the grant out of
+  // this path and leaves the head of a picked entry unchanged until its offer
   wire [6:0] found0 = first_set({{(64-N){1'b0}}, elig0});
   wire [6:0] found1 = first_set({{(64-N){1'b0}}, elig1});
   wire [5:0] pick0 = found0[5:0];
@@ -310,10 +312,11 @@ module pru_mshr #(
     end
     pk_entry[0] <= pick0;
     pk_entry[1] <= pick1;
+    pk_index[0] <= head[pick0[IW-1:0]];
+    pk_index[1] <= head[pick1[IW-1:0]];
   end
 
-  assign cand_index[5:0] = head[pk_entry[0][IW-1:0]];
-  assign cand_index[11:6] = head[pk_entry[1][IW-1:0]];
+  assign cand_index = {pk_index[1], pk_index[0]};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -325,8 +328,8 @@ module pru_mshr #(
     rp_entry[1] <= pk_entry[1];
     rp_wbp[0] <= wbp[pk_entry[0][IW-1:0]];
     rp_wbp[1] <= wbp[pk_entry[1][IW-1:0]];
-    rp_index[0] <= head[pk_entry[0][IW-1:0]];
-    rp_index[1] <= head[pk_entry[1][IW-1:0]];
+    rp_index[0] <= pk_index[0];
+    rp_index[1] <= pk_index[1];
     rp_window[0] <= window[pk_entry[0][IW-1:0]];
     rp_window[1] <= window[pk_entry[1][IW-1:0]];
     rp_way[0] <= way[pk_entry[0][IW-1:0]];
