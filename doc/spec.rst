@@ -338,8 +338,9 @@ Pending entry          Returned in cycle 3 unless parked. Freed when its replay 
                        in cycle 4.
 Egress slot            Returned in cycle 5 unless a descriptor is pushed. Freed when the descriptor
                        leaves after its AW and W handshakes.
-Write-queue place      Returned in cycle 5 unless a new queue entry is made (a merge makes none).
-                       Freed when the entry drains into its macro.
+Write-queue place      Returned in cycle 5 unless a new queue entry is made (a merge makes none,
+                       except into an entry that drains in that cycle). Freed when the entry
+                       drains into its macro.
 Response place         Returned in cycle 3 for a park. Freed when the response leaves.
 Replay data place      Returned in cycle 5 for a NACK. Freed when the W register loads from it.
 =====================  ==============================================================================
@@ -559,9 +560,10 @@ already queued merges with that entry.
 The write queue drains at most one entry a cycle, into a macro that cycle 3 is
 not reading in that cycle. It never drains an entry of the set that cycle 3
 holds, which covers the entry that cycle 3 may have matched. That takes one
-compare of the registered candidate's set with cycle 3's set. Nor does it drain an entry that takes a merge in the same
-cycle, since that entry stays queued and its place must be returned only once.
-Reads thus take priority over queued writes, and a macro never sees a read and
+compare of the registered candidate's set with cycle 3's set. An entry that
+takes a merge in the cycle it drains writes its old context to the macro and
+stays queued with the merged one. The merging write then keeps its place, as a
+new entry does, and only the drain returns one. Reads thus take priority over queued writes, and a macro never sees a read and
 a write in one cycle. The entry to drain next is chosen a cycle ahead and
 registered with its set and macro. It is the first entry after the current
 one that was valid at the start of the cycle, or the current one again when no

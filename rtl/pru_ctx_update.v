@@ -347,7 +347,6 @@ module pru_ctx_update #(
   wire [7:0] queue_write = queue_push ? (merge ? merge_hot : empty_hot) : 8'd0;
 
   assign ret_egress = s5_valid & ~s5_fill & ~push_valid;
-  assign ret_ctxq = s5_valid & ~(queue_push & ~merge);
   assign ret_rdp = s5_valid & s5_hit & nack & (s5_kind == K_RPASTE);
 
   // drain candidate, rotating so that a blocked entry does not hold the rest
@@ -381,16 +380,18 @@ module pru_ctx_update #(
   wire [7:0] other_set = q_set[other_slot];
   wire [1:0] other_way = q_way[other_slot];
 
-  // an entry taking a merge stays queued, so it must not drain in that cycle
-  // or its place would be returned by both the merge and the drain
-  wire merge_here = queue_push & merge_hot[drain_slot];
-
   // the drain holds off while cycle 3 is in the candidate's set, which takes
   // one compare of registers rather than one for every entry
   wire set_block = ctx_read_valid & (drain_set == ctx_read_set);
-  wire drain_ready = drain_any & ~set_block & ~merge_here;
+  wire drain_ready = drain_any & ~set_block;
   wire drain = drain_ready & ~ctx_read[drain_macro];
   wire [7:0] drain_hot = drain ? drain_hot_q : 8'd0;
+
+  // a merge into the entry that drains in the same cycle leaves it queued
+  // with the merged context, so the push keeps its place as a new entry
+  // would and only the drain returns one
+  wire merge_drained = |(merge_hot & drain_hot);
+  assign ret_ctxq = s5_valid & ~(queue_push & ~(merge & ~merge_drained));
 
   always @(posedge clk) begin
     if (!rst_n) begin
