@@ -539,7 +539,9 @@ data-queue slot, a replay data place or a write-back lane). Its kind and
 select are formed in cycle 4 without the credit check and the dirty bit, so
 the payload select waits on no cycle-5 decision. They are exact for every
 descriptor that is pushed, since a pushed victim read is a write-back and a
-pushed replay is an ack. A descriptor leaves once both its handshakes have happened. Every B response is first held in a register, and in the next cycle
+pushed replay is an ack. The select of the next load is registered a cycle
+ahead, from the next queue head or, when the queue will be empty, from the
+pushes' fields in cycle 4. A descriptor leaves once both its handshakes have happened. Every B response is first held in a register, and in the next cycle
 those with ID 0 are counted for ``STATUS.axi_idle``. Those with ID 1 pop a
 queue of miss-entry numbers kept in write-back order and clear that
 entry's ``wb_pending``.

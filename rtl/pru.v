@@ -173,6 +173,8 @@ module pru #(
   wire [15:0]  b_rsp_tag [0:1];
   wire [1:0]   b_push_may;
   wire [15:0]  b_push_sel [0:1];
+  wire [1:0]   b_push_may_next;
+  wire [15:0]  b_push_sel_next [0:1];
   wire [1:0]   b_push_valid;
   wire [1:0]   b_push_kind [0:1];
   wire [51:0]  b_push_addr [0:1];
@@ -453,6 +455,8 @@ module pru #(
         .rsp_port           (b_rsp_port[b]),
         .rsp_tag            (b_rsp_tag[b]),
         .push_may           (b_push_may[b]),
+        .push_may_next      (b_push_may_next[b]),
+        .push_sel_next      (b_push_sel_next[b]),
         .push_sel           (b_push_sel[b]),
         .push_valid         (b_push_valid[b]),
         .push_kind          (b_push_kind[b]),
@@ -798,6 +802,9 @@ module pru #(
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),
     .push0_may     (b_push_may[0]),
+    .push0_may_next (b_push_may_next[0]),
+    .push0_sel_next (b_push_sel_next[0]),
+    .push1_sel_next (b_push_sel_next[1]),
     .push0_valid   (b_push_valid[0]),
     .push0_kind    (b_push_kind[0]),
     .push0_addr    (b_push_addr[0]),

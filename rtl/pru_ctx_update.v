@@ -51,6 +51,8 @@ module pru_ctx_update #(
   output          rsp_port,
   output [15:0]   rsp_tag,
   output          push_may,
+  output          push_may_next,
+  output [15:0]   push_sel_next,
   output          push_valid,
   output [1:0]    push_kind,
   output [51:0]   push_addr,
@@ -199,6 +201,15 @@ module pru_ctx_update #(
 
   // stage 5
   wire        s4_victim_read = (s4_act == A_MISS) | (s4_act == A_FALLOC) | (s4_act == A_REARM);
+  wire [7:0]  slot_hot4 = ((s4_kind == K_PORT) & (s4_act == A_HIT)) ? s4_slot_hot : 8'd0;
+  wire [3:0]  lane_hot4 = (s4_victim_read & s4_vic_valid) ? (4'd1 << s4_victim[1:0]) : 4'd0;
+  wire        may_push4 = s4_valid & ((s4_act == A_HIT) | (s4_victim_read & s4_vic_valid));
+
+  // the same push fields a cycle early, for egress's own select register;
+  // the place bits are left out, since a replay never loads straight from
+  // its push
+  assign push_may_next = may_push4;
+  assign push_sel_next = {lane_hot4, 4'd0, slot_hot4};
   reg         s5_valid;
   reg [2:0]   s5_act;
   reg [2:0]   s5_kind;
@@ -236,10 +247,10 @@ module pru_ctx_update #(
     s5_vic_valid <= s4_vic_valid;
     s5_victim <= s4_victim;
     s5_context <= context4;
-    s5_slot_hot <= ((s4_kind == K_PORT) & (s4_act == A_HIT)) ? s4_slot_hot : 8'd0;
-    s5_lane_hot <= (s4_victim_read & s4_vic_valid) ? (4'd1 << s4_victim[1:0]) : 4'd0;
+    s5_slot_hot <= slot_hot4;
+    s5_lane_hot <= lane_hot4;
     s5_replay_hit <= (s4_kind != K_PORT) & (s4_act == A_HIT);
-    s5_may_push <= s4_valid & ((s4_act == A_HIT) | (s4_victim_read & s4_vic_valid));
+    s5_may_push <= may_push4;
   end
 
   // cycle 5: credit and fault check

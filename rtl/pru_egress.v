@@ -6,6 +6,9 @@ module pru_egress #(
   input                        test_mode,
 
   input                        push0_may,
+  input                        push0_may_next,
+  input  [15:0]                push0_sel_next,
+  input  [15:0]                push1_sel_next,
   input                        push0_valid,
   input  [1:0]                 push0_kind,
   input  [51:0]                push0_addr,
@@ -90,10 +93,11 @@ module pru_egress #(
   // the push select follows push0_may, so a bank 1 push behind a bank 0
   // NACK goes through the queue; a replay payload is written into its place
   // at the push edge, so a replay descriptor always passes through the queue
-  // the head's select and kind are also kept in registers, so the payload
-  // select fans out from flops rather than from the head pointer's mux
+  // the payload select of the next load and the head's kind are kept in
+  // registers, so the select fans out from flops rather than from the
+  // pushes and the head pointer's mux
   reg        q_empty;
-  reg [15:0] head_sel;
+  reg [15:0] load_sel;
   reg [1:0]  head_kind;
 
   wire first_is_push0 = push0_may;
@@ -106,7 +110,6 @@ module pru_egress #(
   wire [205:0] push1_desc = {push1_sel, push1_kind, push1_addr, push1_entry, push1_data, push1_lane};
   wire [205:0] load_desc = ~q_empty ? q_desc[q_head] : (first_is_push0 ? push0_desc : push1_desc);
 
-  wire [15:0]  load_sel = ~q_empty ? head_sel : (first_is_push0 ? push0_sel : push1_sel);
   wire [1:0]   load_kind = ~q_empty ? head_kind : first_kind;
   wire [51:0]  load_addr = load_desc[187:136];
   wire [5:0]   load_entry = load_desc[135:130];
@@ -139,7 +142,7 @@ module pru_egress #(
       q_count <= count_next;
       q_empty <= count_next == 4'd0;
     end
-    head_sel <= head_desc_next[205:190];
+    load_sel <= (count_next == 4'd0) ? (push0_may_next ? push0_sel_next : push1_sel_next) : head_desc_next[205:190];
     head_kind <= head_desc_next[189:188];
   end
 
