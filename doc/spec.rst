@@ -402,7 +402,9 @@ The read master takes one entry in ``FETCH_WAIT`` a cycle as its candidate,
 in turn. The candidate's window is compared with every entry's victim in the
 next cycle, and the result and the AR address are registered, so the AR is
 issued at the earliest in the third cycle after the entry enters
-``FETCH_WAIT``. The comparison may be a cycle old when it is used. That is
+``FETCH_WAIT``. An AR is loaded only into an empty AR register, so
+``rd_arready`` reaches no more than that register's valid flop, and reads
+leave at most one every two cycles. The comparison may be a cycle old when it is used. That is
 safe because no write-back of a window can start while the window has an
 entry waiting to fetch: its tag is then valid only in a reserved way, which
 is never a victim.

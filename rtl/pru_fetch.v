@@ -143,8 +143,10 @@ module pru_fetch #(
   reg [5:0]  ar_id;
 
   wire ar_fire = rd_arvalid & rd_arready;
-  wire ar_free = ~ar_valid | rd_arready;
-  wire issue = check_valid & ~check_blocked & ar_free;
+  // a read is issued only into an empty AR register, so the ready input
+  // reaches only the valid flop rather than the address enables and the
+  // entry states; back-to-back reads leave one cycle apart at the best
+  wire issue = check_valid & ~check_blocked & ~ar_valid;
 
   always @(posedge clk) begin
     if (!rst_n) begin
