@@ -157,6 +157,7 @@ module pru_bank #(
   wire        s4_port;
   wire [1:0]  s4_slot;
   wire [7:0]  s4_slot_hot;
+  wire [3:0]  s4_macro_hot;
   wire [15:0] s4_window;
   wire [15:0] s4_tag;
   wire [5:0]  s4_entry;
@@ -305,6 +306,7 @@ module pru_bank #(
     .s4_port       (s4_port),
     .s4_slot       (s4_slot),
     .s4_slot_hot   (s4_slot_hot),
+    .s4_macro_hot  (s4_macro_hot),
     .s4_window     (s4_window),
     .s4_tag        (s4_tag),
     .s4_entry      (s4_entry),
@@ -329,6 +331,7 @@ module pru_bank #(
     .s4_port            (s4_port),
     .s4_slot            (s4_slot),
     .s4_slot_hot        (s4_slot_hot),
+    .s4_macro_hot       (s4_macro_hot),
     .s4_window          (s4_window),
     .s4_tag             (s4_tag),
     .s4_entry           (s4_entry),

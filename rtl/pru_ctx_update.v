@@ -12,6 +12,7 @@ module pru_ctx_update #(
   input           s4_port,
   input  [1:0]    s4_slot,
   input  [7:0]    s4_slot_hot,
+  input  [3:0]    s4_macro_hot,
   input  [15:0]   s4_window,
   input  [15:0]   s4_tag,
   input  [5:0]    s4_entry,
@@ -145,8 +146,15 @@ module pru_ctx_update #(
 
   // cycle 4: context source
   wire [7:0] set4 = s4_window[8:1];
-  wire [1:0] macro4 = s4_way + set4[1:0];
-  wire [127:0] sram_context = ctx_rdata[128*macro4 +: 128];
+  // the macro holding the read way comes one-hot from the lookup
+  reg [127:0] sram_context;
+  always @* begin : select_macro
+    integer i;
+    sram_context = 128'd0;
+    for (i = 0; i < 4; i = i + 1) begin
+      sram_context = sram_context | (s4_macro_hot[i] ? ctx_rdata[128*i +: 128] : 128'd0);
+    end
+  end
 
   reg [7:0] q_match4;
   always @* begin : match_queue

@@ -73,6 +73,7 @@ module pru_lookup #(
   output reg                   s4_port,
   output reg [1:0]             s4_slot,
   output reg [7:0]             s4_slot_hot,
+  output reg [3:0]             s4_macro_hot,
   output reg [15:0]            s4_window,
   output reg [15:0]            s4_tag,
   output reg [5:0]             s4_entry,
@@ -98,6 +99,20 @@ module pru_lookup #(
   localparam [2:0] A_REARM = 3'd5;
   localparam [2:0] A_FILL = 3'd6;
   localparam [0:0] BANK_BIT = BANK;
+
+  // way w of set s lives in macro (w + s) mod 4
+  function [3:0] to_macros;
+    input [3:0] ways;
+    input [1:0] set_low;
+    begin
+      case (set_low)
+        2'd0: to_macros = ways;
+        2'd1: to_macros = {ways[2:0], ways[3]};
+        2'd2: to_macros = {ways[1:0], ways[3:2]};
+        default: to_macros = {ways[0], ways[3:1]};
+      endcase
+    end
+  endfunction
 
 
   // cycle 2: beat gap, full set and entry matches
@@ -147,15 +162,7 @@ module pru_lookup #(
   wire s2_replay = (s2_kind == K_RPASTE) | (s2_kind == K_RFLUSH);
   wire [3:0] ways_now = s2_lookup ? (tag_valid_now & ~reserved_now) : (s2_replay ? (4'd1 << s2_way) : 4'd0);
 
-  reg [3:0] macros_now;
-  always @* begin
-    case (s2_window[2:1])
-      2'd0: macros_now = ways_now;
-      2'd1: macros_now = {ways_now[2:0], ways_now[3]};
-      2'd2: macros_now = {ways_now[1:0], ways_now[3:2]};
-      default: macros_now = {ways_now[0], ways_now[3:1]};
-    endcase
-  end
+  wire [3:0] macros_now = to_macros(ways_now, s2_window[2:1]);
 
   reg        s3_valid;
   reg [3:0]  s3_read;
@@ -373,6 +380,7 @@ module pru_lookup #(
     s4_port <= s3_port;
     s4_slot <= s3_slot;
     s4_slot_hot <= 8'd1 << {s3_port, s3_slot};
+    s4_macro_hot <= to_macros(read_hot, set[1:0]);
     s4_window <= s3_window;
     s4_tag <= s3_tag;
     s4_entry <= (act_miss | act_falloc) ? free_entry : (act_park ? entry_found : s3_entry);
