@@ -170,7 +170,7 @@ module pru_fetch #(
   always @(posedge clk) begin : keep_info
     integer i;
     for (i = 0; i < N; i = i + 1) begin
-      if (issue & (check_entry == i)) begin
+      if (issue & (check_entry == i[5:0])) begin
         read_info[i] <= check_info;
       end
     end
