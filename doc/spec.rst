@@ -402,12 +402,12 @@ The read master takes one entry in ``FETCH_WAIT`` a cycle as its candidate,
 in turn. The candidate's window is compared with every entry's victim in the
 next cycle, and the result and the AR address are registered, so the AR is
 issued at the earliest in the third cycle after the entry enters
-``FETCH_WAIT``. An AR is loaded only into an empty AR register, so
-``rd_arready`` reaches no more than that register's valid flop, and reads
-leave at most one every two cycles. The comparison may be a cycle old when it is used. That is
+``FETCH_WAIT``. The comparison may be a cycle old when it is used. That is
 safe because no write-back of a window can start while the window has an
 entry waiting to fetch: its tag is then valid only in a reserved way, which
-is never a victim.
+is never a victim. An AR is loaded only into an empty AR register, so
+``rd_arready`` reaches no more than that register's valid flop, and reads
+leave at most one every two cycles.
 
 An entry is released when it is in ``REPLAY``, its list is empty, no replay is
 in flight, ``wb_pending`` is clear, and no request parks on it in cycle 3 of
@@ -459,7 +459,8 @@ with its list head, the head's pending fields are read and registered in the
 next cycle, and the arbiter is offered them in the cycle after. The entries
 picked and on offer are left out of the next pick whether or not they are
 granted, so an entry replays at most one request every three cycles, and the
-head of a picked entry cannot change before its offer. The index returns to the free list only after the replay has read
+head of a picked entry cannot change before its offer. The index returns to
+the free list only after the replay has read
 its payload in cycle 4, so a park in between cannot overwrite that payload. A
 replayed paste always uses the entry's way and ends as a hit or a NACK. Parking appends to the tail in cycle 3, the link being written at ``E3``
 and the payload in cycle 4. The tail and whether the list is empty are taken
@@ -543,7 +544,8 @@ the payload select waits on no cycle-5 decision. They are exact for every
 descriptor that is pushed, since a pushed victim read is a write-back and a
 pushed replay is an ack. The select of the next load is registered a cycle
 ahead, from the next queue head or, when the queue will be empty, from the
-pushes' fields in cycle 4. A descriptor leaves once both its handshakes have happened. Every B response is first held in a register, and in the next cycle
+pushes' fields in cycle 4. A descriptor leaves once both its handshakes have
+happened. Every B response is first held in a register, and in the next cycle
 those with ID 0 are counted for ``STATUS.axi_idle``. Those with ID 1 pop a
 queue of miss-entry numbers kept in write-back order and clear that
 entry's ``wb_pending``.
@@ -567,7 +569,8 @@ holds, which covers the entry that cycle 3 may have matched. That takes one
 compare of the registered candidate's set with cycle 3's set. An entry that
 takes a merge in the cycle it drains writes its old context to the macro and
 stays queued with the merged one. The merging write then keeps its place, as a
-new entry does, and only the drain returns one. Reads thus take priority over queued writes, and a macro never sees a read and
+new entry does, and only the drain returns one. Reads thus take priority over
+queued writes, and a macro never sees a read and
 a write in one cycle. The entry to drain next is chosen a cycle ahead and
 registered with its set and macro. It is the first entry after the current
 one that was valid at the start of the cycle, or the current one again when no
