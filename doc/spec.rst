@@ -72,9 +72,11 @@ Bits     Field
 
 The four tag SRAMs of a bank (``u_tag_b{b}_w{w}``) are read together, one per
 way. The context of set ``s``, way ``w`` is stored in context SRAM ``m = (w + s)
-mod 4`` of its bank (``u_ctx_b{b}_m{m}``) at address ``s``. Only the way that
-hits, or the victim on a miss, is read, so a paste costs its bank one context
-read and one write rather than four reads.
+mod 4`` of its bank (``u_ctx_b{b}_m{m}``) at address ``s``. A lookup reads
+only the valid ways of its set that are not reserved, without waiting for the
+tag compare (see The fixed cycle). When a set holds one window, as it does in
+the sustained workload, a paste costs its bank one context read and one write
+rather than four reads.
 
 The rotation spreads traffic that fills one way of many sets, such as
 consecutive windows after a reset, over all four macros. At one paste per
@@ -135,17 +137,19 @@ a paste's first beat, and cycle ``n`` runs from edge ``E(n-1)`` to ``En``.
        second beat of a back-to-back paste is taken at ``E1``.
    * - 2
      - Tag SRAM access. At ``E2`` the four tag words are registered, together
-       with ``win_match[e]`` and ``set_match[e]`` for every miss entry ``e``,
-       compared with the entry as it stands in cycle 2. A port request whose
+       with the request's match against the miss entries as they stand in
+       cycle 2: the reserved ways of its set, and whether an entry holds its
+       window, with that entry's number and way. The context SRAM reads of
+       cycle 3 are registered as well. A port request whose
        second beat has not been taken by ``E1``, or whose set was full in
        cycle 1 (see Issue rule and reservations), is cancelled here, before
        it changes any state, and its reservations are returned. Its ingress
        slot is offered again once the second beat is held.
    * - 3
-     - The fixed cycle, below. Hit or miss, match against the miss entries
-       with the previous cycle's allocations and the current releases,
-       miss-entry allocation, victim choice, park, and the context SRAM
-       enable or the choice of a forwarded context.
+     - The fixed cycle, below. Hit or miss, the entry match corrected for
+       the lookup one cycle ahead, miss-entry allocation, victim choice,
+       park, the context SRAM reads registered at ``E2``, and the choice of
+       a forwarded context.
    * - 4
      - Context SRAM access. The context is taken from cycle 5 if it holds the
        same set and way, else from the matching write-queue entry, else from
@@ -168,15 +172,19 @@ The fixed cycle
 ~~~~~~~~~~~~~~~
 
 Cycle 3 works from registered tag data only, as the Chejura-PRU requirements
-(Known risks) demand. It first corrects the matches registered at ``E2``:
+(Known risks) demand. The entry match registered at ``E2`` counts the entries
+that are valid in cycle 2 and are not ready for release then, whether or not a
+request parks on them (see Miss entries and victim reservation). These are
+the entries valid in cycle 3, except for the work of the lookup one cycle
+ahead in the same bank, which may have allocated an entry in cycle 2 or parked
+on an entry that would otherwise have been released. That lookup's entry and
+way are registered at the same edge, and cycle 3 adds them:
 
-- An entry allocated in the previous cycle (by either bank) matches when its
-  window equals the request's. The matches registered at ``E2`` cannot have
-  seen it.
-- Every other entry matches only if it is still valid now, so an entry
-  released in cycle 2 or 3 is never matched.
-- The same correction applies to the set matches, which give the set's
-  reserved ways.
+- to the window match, when the two requests have the same window;
+- to the reserved ways, when they have the same set.
+
+The other bank's allocations and parks never match, since the bank is part of
+the set. An entry released at the end of cycle 3 still counts in that cycle.
 
 It then decides the request:
 
@@ -212,13 +220,18 @@ set is held in cycle 1 or cancelled in cycle 2.
 
 When cycle 4 or cycle 5 holds the same set and way, or a valid write-queue
 entry does, the newer context is forwarded in cycle 4 and the SRAM data is not
-used. The macro enables do not wait for that match, nor for the check against
-the miss entries. A port or flush lookup reads the macro of its hit way, or on
-a miss the macros of every valid way that is not reserved, and a replay reads
-the macro of its own way. The read is formed for each way beside the tag
-compare and then rotated onto its macro, so the tag compare reaches the macro
-enables and addresses through only a few gates. Data from a read that is not
-needed is never used.
+used. The macro enables wait neither for that match, nor for the check against
+the miss entries, nor for the tag compare. A port or flush lookup reads the
+macros of every valid way that is not reserved as the match registered at
+``E2`` gives it, which include its hit way and any victim that must be
+written back, and a replay reads the macro of its own way. The reads are
+formed in cycle 2 from the valid bits of the tag words as they leave the tag
+SRAMs, rotated onto their macros and registered at ``E2``, so the macro
+enables of cycle 3 come from flops. A way that the lookup one cycle ahead
+reserves in cycle 2 is read as well. Data from a read that is not needed is
+never used. In a set that holds several windows this reads more macros than
+the lookup needs, and a queued write waits while its macro is read (see
+Forwarding and the write queue).
 
 
 Memories
@@ -325,8 +338,9 @@ Pending entry          Returned in cycle 3 unless parked. Freed when its replay 
                        in cycle 4.
 Egress slot            Returned in cycle 5 unless a descriptor is pushed. Freed when the descriptor
                        leaves after its AW and W handshakes.
-Write-queue place      Returned in cycle 5 unless a new queue entry is made (a merge makes none).
-                       Freed when the entry drains into its macro.
+Write-queue place      Returned in cycle 5 unless a new queue entry is made (a merge makes none,
+                       except into an entry that drains in that cycle). Freed when the entry
+                       drains into its macro.
 Response place         Returned in cycle 3 for a park. Freed when the response leaves.
 Replay data place      Returned in cycle 5 for a NACK. Freed when the W register loads from it.
 =====================  ==============================================================================
@@ -384,6 +398,17 @@ at once. The fetch of a window therefore always follows the write-back of the
 same window's unit bytes, so the offset and consumed count read back are the
 latest ones.
 
+The read master takes one entry in ``FETCH_WAIT`` a cycle as its candidate,
+in turn. The candidate's window is compared with every entry's victim in the
+next cycle, and the result and the AR address are registered, so the AR is
+issued at the earliest in the third cycle after the entry enters
+``FETCH_WAIT``. The comparison may be a cycle old when it is used. That is
+safe because no write-back of a window can start while the window has an
+entry waiting to fetch: its tag is then valid only in a reserved way, which
+is never a victim. An AR is loaded only into an empty AR register, so
+``rd_arready`` reaches no more than that register's valid flop, and reads
+leave at most one every two cycles.
+
 An entry is released when it is in ``REPLAY``, its list is empty, no replay is
 in flight, ``wb_pending`` is clear, and no request parks on it in cycle 3 of
 that cycle. Its way reservation ends with it.
@@ -429,14 +454,20 @@ fill passes cycle 3.
 
 In ``REPLAY`` the entry's list head is issued through the bank arbiter, one
 request at a time in list order, and its pending index leaves the list when it
-is issued. Each bank picks one entry a cycle to offer. The pick is registered,
-its list head and the head's pending fields are read and registered in the
+is issued. Each bank picks one entry a cycle to offer. The pick is registered
+with its list head, the head's pending fields are read and registered in the
 next cycle, and the arbiter is offered them in the cycle after. The entries
 picked and on offer are left out of the next pick whether or not they are
-granted, so an entry replays at most one request every three cycles. The index returns to the free list only after the replay has read
+granted, so an entry replays at most one request every three cycles, and the
+head of a picked entry cannot change before its offer. The index returns to
+the free list only after the replay has read
 its payload in cycle 4, so a park in between cannot overwrite that payload. A
 replayed paste always uses the entry's way and ends as a hit or a NACK. Parking appends to the tail in cycle 3, the link being written at ``E3``
-and the payload in cycle 4.
+and the payload in cycle 4. The tail and whether the list is empty are taken
+with the entry match in cycle 2, or from the lookup one ahead when it parked
+on the same entry. A replay that empties the list in cycle 2 then leaves a
+link written into the pending entry it popped, whose link is never read
+again.
 
 The pending buffer has 64 entries per bank. Each entry keeps its next index,
 its kind (paste or flush), its origin port and its sender tag in flops, and
@@ -507,9 +538,14 @@ empty. It is loaded into the AW and W registers if they are free in that cycle
 and into the skid register otherwise, and the AW and W registers take the skid
 register first. The ready inputs thus reach only the enables of the two
 registers. Each descriptor carries a one-hot select of its payload source (a
-data-queue slot, a replay data place or a write-back lane), and the slot bits
-of a hit are formed in cycle 4, so the payload select waits on no cycle-5
-decision. A descriptor leaves once both its handshakes have happened. Every B response is first held in a register, and in the next cycle
+data-queue slot, a replay data place or a write-back lane). Its kind and
+select are formed in cycle 4 without the credit check and the dirty bit, so
+the payload select waits on no cycle-5 decision. They are exact for every
+descriptor that is pushed, since a pushed victim read is a write-back and a
+pushed replay is an ack. The select of the next load is registered a cycle
+ahead, from the next queue head or, when the queue will be empty, from the
+pushes' fields in cycle 4. A descriptor leaves once both its handshakes have
+happened. Every B response is first held in a register, and in the next cycle
 those with ID 0 are counted for ``STATUS.axi_idle``. Those with ID 1 pop a
 queue of miss-entry numbers kept in write-back order and clear that
 entry's ``wb_pending``.
@@ -530,9 +566,11 @@ already queued merges with that entry.
 The write queue drains at most one entry a cycle, into a macro that cycle 3 is
 not reading in that cycle. It never drains an entry of the set that cycle 3
 holds, which covers the entry that cycle 3 may have matched. That takes one
-compare of the registered candidate's set with cycle 3's set. Nor does it drain an entry that takes a merge in the same
-cycle, since that entry stays queued and its place must be returned only once.
-Reads thus take priority over queued writes, and a macro never sees a read and
+compare of the registered candidate's set with cycle 3's set. An entry that
+takes a merge in the cycle it drains writes its old context to the macro and
+stays queued with the merged one. The merging write then keeps its place, as a
+new entry does, and only the drain returns one. Reads thus take priority over
+queued writes, and a macro never sees a read and
 a write in one cycle. The entry to drain next is chosen a cycle ahead and
 registered with its set and macro. It is the first entry after the current
 one that was valid at the start of the cycle, or the current one again when no

@@ -173,6 +173,8 @@ module pru #(
   wire [15:0]  b_rsp_tag [0:1];
   wire [1:0]   b_push_may;
   wire [15:0]  b_push_sel [0:1];
+  wire [1:0]   b_push_may_next;
+  wire [15:0]  b_push_sel_next [0:1];
   wire [1:0]   b_push_valid;
   wire [1:0]   b_push_kind [0:1];
   wire [51:0]  b_push_addr [0:1];
@@ -237,7 +239,9 @@ module pru #(
   wire [N*16-1:0] entry_window;
   wire [N*16-1:0] entry_victim;
   wire [N*2-1:0] entry_way;
-  wire [N-1:0]   alloc_prev;
+  wire [N-1:0]   entry_leaving;
+  wire [N-1:0]   entry_nonempty;
+  wire [N*6-1:0] entry_tail;
   wire [5:0]     release_count;
   wire           wb_done_valid;
   wire [5:0]     wb_done_entry;
@@ -398,7 +402,9 @@ module pru #(
         .entry_valid        (entry_valid),
         .entry_window       (entry_window),
         .entry_way          (entry_way),
-        .alloc_prev         (alloc_prev),
+        .entry_leaving      (entry_leaving),
+        .entry_nonempty     (entry_nonempty),
+        .entry_tail         (entry_tail),
         .free_entry         (b ? free_high : free_low),
         .free_index         (free_index[6*b +: 6]),
         .alloc_valid        (b_alloc_valid[b]),
@@ -409,6 +415,8 @@ module pru #(
         .alloc_park         (b_alloc_park[b]),
         .park_valid         (b_park_valid[b]),
         .park_entry         (b_park_entry[6*b +: 6]),
+        .link_valid         (link_valid[b]),
+        .link_tail          (link_tail[6*b +: 6]),
         .pend_alloc         (b_pend_alloc[b]),
         .pend_flush         (b_pend_flush[b]),
         .pend_port          (b_pend_port[b]),
@@ -447,6 +455,8 @@ module pru #(
         .rsp_port           (b_rsp_port[b]),
         .rsp_tag            (b_rsp_tag[b]),
         .push_may           (b_push_may[b]),
+        .push_may_next      (b_push_may_next[b]),
+        .push_sel_next      (b_push_sel_next[b]),
         .push_sel           (b_push_sel[b]),
         .push_valid         (b_push_valid[b]),
         .push_kind          (b_push_kind[b]),
@@ -696,8 +706,6 @@ module pru #(
     .park_valid        (b_park_valid),
     .park_entry        (b_park_entry),
     .park_index        (free_index),
-    .link_valid        (link_valid),
-    .link_tail         (link_tail),
     .done_valid        (b_done_valid),
     .done_entry        (b_done_entry),
     .done_rearm        (b_done_rearm),
@@ -726,7 +734,9 @@ module pru #(
     .entry_window      (entry_window),
     .entry_victim      (entry_victim),
     .entry_way         (entry_way),
-    .alloc_prev        (alloc_prev),
+    .entry_leaving     (entry_leaving),
+    .entry_nonempty    (entry_nonempty),
+    .entry_tail        (entry_tail),
     .release_count     (release_count)
   );
 
@@ -792,6 +802,9 @@ module pru #(
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),
     .push0_may     (b_push_may[0]),
+    .push0_may_next (b_push_may_next[0]),
+    .push0_sel_next (b_push_sel_next[0]),
+    .push1_sel_next (b_push_sel_next[1]),
     .push0_valid   (b_push_valid[0]),
     .push0_kind    (b_push_kind[0]),
     .push0_addr    (b_push_addr[0]),

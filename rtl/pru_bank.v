@@ -56,7 +56,9 @@ module pru_bank #(
   input  [MISS_ENTRIES-1:0]    entry_valid,
   input  [MISS_ENTRIES*16-1:0] entry_window,
   input  [MISS_ENTRIES*2-1:0]  entry_way,
-  input  [MISS_ENTRIES-1:0]    alloc_prev,
+  input  [MISS_ENTRIES-1:0]    entry_leaving,
+  input  [MISS_ENTRIES-1:0]    entry_nonempty,
+  input  [MISS_ENTRIES*6-1:0]  entry_tail,
   input  [5:0]                 free_entry,
   input  [5:0]                 free_index,
 
@@ -68,6 +70,8 @@ module pru_bank #(
   output                       alloc_park,
   output                       park_valid,
   output [5:0]                 park_entry,
+  output                       link_valid,
+  output [5:0]                 link_tail,
   output                       pend_alloc,
   output                       pend_flush,
   output                       pend_port,
@@ -109,6 +113,8 @@ module pru_bank #(
   output                       rsp_port,
   output [15:0]                rsp_tag,
   output                       push_may,
+  output                       push_may_next,
+  output [15:0]                push_sel_next,
   output                       push_valid,
   output [1:0]                 push_kind,
   output [51:0]                push_addr,
@@ -150,6 +156,8 @@ module pru_bank #(
   wire [2:0]  s4_kind;
   wire        s4_port;
   wire [1:0]  s4_slot;
+  wire [7:0]  s4_slot_hot;
+  wire [3:0]  s4_macro_hot;
   wire [15:0] s4_window;
   wire [15:0] s4_tag;
   wire [5:0]  s4_entry;
@@ -253,7 +261,9 @@ module pru_bank #(
     .entry_valid   (entry_valid),
     .entry_window  (entry_window),
     .entry_way     (entry_way),
-    .alloc_prev    (alloc_prev),
+    .entry_leaving (entry_leaving),
+    .entry_nonempty (entry_nonempty),
+    .entry_tail    (entry_tail),
     .free_entry    (free_entry),
     .free_index    (free_index),
     .s3_may_alloc  (s3_may_alloc),
@@ -266,6 +276,8 @@ module pru_bank #(
     .alloc_park    (alloc_park),
     .park_valid    (park_valid),
     .park_entry    (park_entry),
+    .link_valid    (link_valid),
+    .link_tail     (link_tail),
     .pend_alloc    (pend_alloc),
     .pend_flush    (pend_flush),
     .pend_port     (pend_port),
@@ -293,6 +305,8 @@ module pru_bank #(
     .s4_kind       (s4_kind),
     .s4_port       (s4_port),
     .s4_slot       (s4_slot),
+    .s4_slot_hot   (s4_slot_hot),
+    .s4_macro_hot  (s4_macro_hot),
     .s4_window     (s4_window),
     .s4_tag        (s4_tag),
     .s4_entry      (s4_entry),
@@ -316,6 +330,8 @@ module pru_bank #(
     .s4_kind            (s4_kind),
     .s4_port            (s4_port),
     .s4_slot            (s4_slot),
+    .s4_slot_hot        (s4_slot_hot),
+    .s4_macro_hot       (s4_macro_hot),
     .s4_window          (s4_window),
     .s4_tag             (s4_tag),
     .s4_entry           (s4_entry),
@@ -351,6 +367,8 @@ module pru_bank #(
     .rsp_port           (rsp_port),
     .rsp_tag            (rsp_tag),
     .push_may           (push_may),
+    .push_may_next      (push_may_next),
+    .push_sel_next      (push_sel_next),
     .push_valid         (push_valid),
     .push_kind          (push_kind),
     .push_addr          (push_addr),

@@ -11,6 +11,8 @@ module pru_ctx_update #(
   input  [2:0]    s4_kind,
   input           s4_port,
   input  [1:0]    s4_slot,
+  input  [7:0]    s4_slot_hot,
+  input  [3:0]    s4_macro_hot,
   input  [15:0]   s4_window,
   input  [15:0]   s4_tag,
   input  [5:0]    s4_entry,
@@ -50,6 +52,8 @@ module pru_ctx_update #(
   output          rsp_port,
   output [15:0]   rsp_tag,
   output          push_may,
+  output          push_may_next,
+  output [15:0]   push_sel_next,
   output          push_valid,
   output [1:0]    push_kind,
   output [51:0]   push_addr,
@@ -142,8 +146,15 @@ module pru_ctx_update #(
 
   // cycle 4: context source
   wire [7:0] set4 = s4_window[8:1];
-  wire [1:0] macro4 = s4_way + set4[1:0];
-  wire [127:0] sram_context = ctx_rdata[128*macro4 +: 128];
+  // the macro holding the read way comes one-hot from the lookup
+  reg [127:0] sram_context;
+  always @* begin : select_macro
+    integer i;
+    sram_context = 128'd0;
+    for (i = 0; i < 4; i = i + 1) begin
+      sram_context = sram_context | (s4_macro_hot[i] ? ctx_rdata[128*i +: 128] : 128'd0);
+    end
+  end
 
   reg [7:0] q_match4;
   always @* begin : match_queue
@@ -174,7 +185,16 @@ module pru_ctx_update #(
   // cycle 4: pending pair
   wire park4 = s4_valid & ((s4_act == A_PARK) | (s4_act == A_MISS)) & (s4_kind == K_PORT);
   wire replay4 = s4_valid & ((s4_kind == K_RPASTE) | (s4_kind == K_RFLUSH));
-  wire [511:0] park_data = slot_data[512*{s4_port, s4_slot} +: 512];
+  // the data-queue slot is also registered one-hot, so the wide select
+  // starts from flops of its own that can sit beside the data queues
+  reg [511:0] park_data;
+  always @* begin : select_park
+    integer i;
+    park_data = 512'd0;
+    for (i = 0; i < 8; i = i + 1) begin
+      park_data = park_data | (s4_slot_hot[i] ? slot_data[512*i +: 512] : 512'd0);
+    end
+  end
 
   assign pend_ce = park4 | (s4_valid & (s4_kind == K_RPASTE));
   assign pend_we = park4;
@@ -188,6 +208,16 @@ module pru_ctx_update #(
   assign park_release_slot = s4_slot;
 
   // stage 5
+  wire        s4_victim_read = (s4_act == A_MISS) | (s4_act == A_FALLOC) | (s4_act == A_REARM);
+  wire [7:0]  slot_hot4 = ((s4_kind == K_PORT) & (s4_act == A_HIT)) ? s4_slot_hot : 8'd0;
+  wire [3:0]  lane_hot4 = (s4_victim_read & s4_vic_valid) ? (4'd1 << s4_victim[1:0]) : 4'd0;
+  wire        may_push4 = s4_valid & ((s4_act == A_HIT) | (s4_victim_read & s4_vic_valid));
+
+  // the same push fields a cycle early, for egress's own select register;
+  // the place bits are left out, since a replay never loads straight from
+  // its push
+  assign push_may_next = may_push4;
+  assign push_sel_next = {lane_hot4, 4'd0, slot_hot4};
   reg         s5_valid;
   reg [2:0]   s5_act;
   reg [2:0]   s5_kind;
@@ -201,6 +231,8 @@ module pru_ctx_update #(
   reg [15:0]  s5_victim;
   reg [127:0] s5_context;
   reg [7:0]   s5_slot_hot;
+  reg [3:0]   s5_lane_hot;
+  reg         s5_replay_hit;
   reg         s5_may_push;
 
   always @(posedge clk) begin
@@ -223,8 +255,10 @@ module pru_ctx_update #(
     s5_vic_valid <= s4_vic_valid;
     s5_victim <= s4_victim;
     s5_context <= context4;
-    s5_slot_hot <= ((s4_kind == K_PORT) & (s4_act == A_HIT)) ? (8'd1 << {s4_port, s4_slot}) : 8'd0;
-    s5_may_push <= s4_valid & ((s4_act == A_HIT) | (((s4_act == A_MISS) | (s4_act == A_FALLOC) | (s4_act == A_REARM)) & s4_vic_valid));
+    s5_slot_hot <= slot_hot4;
+    s5_lane_hot <= lane_hot4;
+    s5_replay_hit <= (s4_kind != K_PORT) & (s4_act == A_HIT);
+    s5_may_push <= may_push4;
   end
 
   // cycle 5: credit and fault check
@@ -290,17 +324,19 @@ module pru_ctx_update #(
   // not pushed only sends bank 1's push of that cycle through the queue
   assign push_may = s5_may_push;
   assign push_valid = ack | write_back;
-  assign push_kind = write_back ? E_WB : (from_port ? E_SLOT : E_PLACE);
-  assign push_addr = write_back ? back_address : {slot_address, 6'd0};
   assign push_entry = s5_entry;
   assign push_data = {s5_context[127:123], 1'b0, s5_context[121:0]};
   assign push_lane = s5_victim[1:0];
 
-  // payload source, one-hot over {lanes, places, slots}; the slot is known
-  // from cycle 4, so only the write-back and place bits come from cycle 5
-  wire [3:0] place_hot = (s5_hit & ~from_port) ? (4'd1 << {BANK_BIT, free_place}) : 4'd0;
-  wire [3:0] lane_hot = write_back ? (4'd1 << s5_victim[1:0]) : 4'd0;
-  assign push_sel = {lane_hot, place_hot, s5_slot_hot};
+  // kind, address and payload source
+  // These leave out the credit check and the dirty bit, so they come from
+  // cycle 4 flops. They only matter for a descriptor that is pushed, and
+  // then they are exact: a pushed victim read is a write-back, a pushed
+  // replay an ack.
+  wire [3:0] place_hot = s5_replay_hit ? (4'd1 << {BANK_BIT, free_place}) : 4'd0;
+  assign push_kind = s5_victim_read ? E_WB : (from_port ? E_SLOT : E_PLACE);
+  assign push_addr = s5_victim_read ? back_address : {slot_address, 6'd0};
+  assign push_sel = {s5_lane_hot, place_hot, s5_slot_hot};
 
   assign nack_release = s5_valid & s5_hit & nack & from_port;
   assign nack_release_port = s5_port;
@@ -330,7 +366,6 @@ module pru_ctx_update #(
   wire [7:0] queue_write = queue_push ? (merge ? merge_hot : empty_hot) : 8'd0;
 
   assign ret_egress = s5_valid & ~s5_fill & ~push_valid;
-  assign ret_ctxq = s5_valid & ~(queue_push & ~merge);
   assign ret_rdp = s5_valid & s5_hit & nack & (s5_kind == K_RPASTE);
 
   // drain candidate, rotating so that a blocked entry does not hold the rest
@@ -364,16 +399,18 @@ module pru_ctx_update #(
   wire [7:0] other_set = q_set[other_slot];
   wire [1:0] other_way = q_way[other_slot];
 
-  // an entry taking a merge stays queued, so it must not drain in that cycle
-  // or its place would be returned by both the merge and the drain
-  wire merge_here = queue_push & merge_hot[drain_slot];
-
   // the drain holds off while cycle 3 is in the candidate's set, which takes
   // one compare of registers rather than one for every entry
   wire set_block = ctx_read_valid & (drain_set == ctx_read_set);
-  wire drain_ready = drain_any & ~set_block & ~merge_here;
+  wire drain_ready = drain_any & ~set_block;
   wire drain = drain_ready & ~ctx_read[drain_macro];
   wire [7:0] drain_hot = drain ? drain_hot_q : 8'd0;
+
+  // a merge into the entry that drains in the same cycle leaves it queued
+  // with the merged context, so the push keeps its place as a new entry
+  // would and only the drain returns one
+  wire merge_drained = |(merge_hot & drain_hot);
+  assign ret_ctxq = s5_valid & ~(queue_push & ~(merge & ~merge_drained));
 
   always @(posedge clk) begin
     if (!rst_n) begin

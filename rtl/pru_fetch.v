@@ -43,7 +43,6 @@ module pru_fetch #(
 );
 
   localparam N = MISS_ENTRIES;
-  localparam IW = (N > 32) ? 6 : ((N > 16) ? 5 : 4);
 
   // lowest set bit as a balanced tree, {any, index}
   function [2:0] first8;
@@ -82,9 +81,17 @@ module pru_fetch #(
   reg        cand_valid;
   reg [5:0]  cand_entry;
   reg [15:0] cand_window;
+  reg [1:0]  cand_way;
   reg [5:0]  turn;
+  reg        check_valid;
+  reg [5:0]  check_entry;
+  reg        check_blocked;
+  reg [51:0] check_addr;
+  reg [17:0] check_info;
 
-  wire [N-1:0] waiting = entry_fetch_wait & ~(cand_valid ? ({{(N-1){1'b0}}, 1'b1} << cand_entry) : {N{1'b0}});
+  wire [N-1:0] cand_hot = cand_valid ? ({{(N-1){1'b0}}, 1'b1} << cand_entry) : {N{1'b0}};
+  wire [N-1:0] check_hot = check_valid ? ({{(N-1){1'b0}}, 1'b1} << check_entry) : {N{1'b0}};
+  wire [N-1:0] waiting = entry_fetch_wait & ~cand_hot & ~check_hot;
 
   reg [63:0] waiting_high;
   reg [63:0] waiting_all;
@@ -115,9 +122,13 @@ module pru_fetch #(
     end
     cand_entry <= pick;
     cand_window <= entry_window[16*pick +: 16];
+    cand_way <= entry_way[2*pick +: 2];
   end
 
   // a fetch waits for the write-back of its own window
+  // The check is registered and used a cycle later. No write-back of the
+  // window can start while its entry waits to fetch, so a stale check can
+  // only hold the fetch a cycle longer.
   reg blocked;
   always @* begin : match_victims
     integer i;
@@ -132,8 +143,38 @@ module pru_fetch #(
   reg [5:0]  ar_id;
 
   wire ar_fire = rd_arvalid & rd_arready;
-  wire ar_free = ~ar_valid | rd_arready;
-  wire issue = cand_valid & entry_fetch_wait[cand_entry[IW-1:0]] & ~blocked & ar_free;
+  // a read is issued only into an empty AR register, so the ready input
+  // reaches only the valid flop rather than the address enables and the
+  // entry states; back-to-back reads leave one cycle apart at the best
+  wire issue = check_valid & ~check_blocked & ~ar_valid;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+    end else begin
+      check_valid <= cand_valid;
+    end
+    check_entry <= cand_entry;
+    check_blocked <= blocked;
+    check_addr <= ctx_base + {32'd0, cand_window[15:1], 5'd0};
+    check_info <= {cand_window, cand_way};
+  end
+
+  // window and way of each outstanding read, by ID
+  // The R stage sits at the east edge and the entries far to the west, so
+  // the fields are kept here from the AR issue rather than read back through
+  // the returned ID. An entry's window and way do not change while it
+  // fetches.
+  reg [17:0] read_info [0:N-1];
+
+  always @(posedge clk) begin : keep_info
+    integer i;
+    for (i = 0; i < N; i = i + 1) begin
+      if (issue & (check_entry == i[5:0])) begin
+        read_info[i] <= check_info;
+      end
+    end
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -147,7 +188,7 @@ module pru_fetch #(
 
   always @(posedge clk) begin
     if (issue) begin
-      ar_addr <= ctx_base + {32'd0, cand_window[15:1], 5'd0};
+      ar_addr <= check_addr;
     end
   end
 
@@ -155,7 +196,7 @@ module pru_fetch #(
     if (!rst_n) begin
       ar_id <= 6'd0;
     end else if (issue) begin
-      ar_id <= cand_entry;
+      ar_id <= check_entry;
     end
   end
 
@@ -163,7 +204,7 @@ module pru_fetch #(
   assign rd_araddr = ar_addr;
   assign rd_arid = ar_id;
   assign issue_valid = issue;
-  assign issue_entry = cand_entry;
+  assign issue_entry = check_entry;
 
   // fill queue, {entry, window, way, context}
   wire [151:0] f_fill [0:3];
@@ -199,7 +240,8 @@ module pru_fetch #(
     r_data <= rd_rdata;
   end
 
-  wire [15:0] r_window = entry_window[16*r_id +: 16];
+  wire [17:0] r_info = read_info[r_id];
+  wire [15:0] r_window = r_info[17:2];
   wire r_error = r_resp != 2'd0;
   wire [127:0] r_half = r_window[0] ? r_data[255:128] : r_data[127:0];
 
@@ -208,7 +250,7 @@ module pru_fetch #(
   // memory
   wire [127:0] r_context = r_error ? {4'b0001, 124'd0} : {r_half[127:125], 1'b0, r_half[123:0]};
 
-  wire [151:0] r_fill = {r_id, r_window, entry_way[2*r_id +: 2], r_context};
+  wire [151:0] r_fill = {r_id, r_info, r_context};
 
   genvar f;
   generate
@@ -231,12 +273,10 @@ module pru_fetch #(
     end
   endgenerate
 
-  wire [151:0] f_head = f_fill[f_issue[1:0]];
-
-  wire f_ready = f_issue != f_write;
   wire f_grant = fill0_grant | fill1_grant;
 
   wire [2:0] f_write_next = f_write + {2'd0, r_held};
+  wire [2:0] f_issue_next = f_issue + {2'd0, f_grant};
   wire [2:0] f_take_next = f_take + {2'd0, fill_take};
   wire [2:0] f_used_next = f_write_next - f_take_next;
 
@@ -256,19 +296,36 @@ module pru_fetch #(
       reads_out <= 7'd0;
     end else begin
       f_write <= f_write_next;
-      f_issue <= f_issue + {2'd0, f_grant};
+      f_issue <= f_issue_next;
       f_take <= f_take_next;
       reads_out <= reads_out + {6'd0, ar_fire} - {6'd0, r_fire};
     end
   end
 
+  // fill request, registered from the next head of the queue so that both
+  // bank arbiters start from flops
+  reg        head_valid;
+  reg [23:0] head;
+
+  wire head_written = r_held & (f_write == f_issue_next);
+  wire [151:0] head_next = head_written ? r_fill : f_fill[f_issue_next[1:0]];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= f_issue_next != f_write_next;
+    end
+    head <= head_next[151:128];
+  end
+
   wire [151:0] f_oldest = f_fill[f_take[1:0]];
 
-  assign fill0_valid = f_ready & ~f_head[130];
-  assign fill1_valid = f_ready & f_head[130];
-  assign fill_entry = f_head[151:146];
-  assign fill_window = f_head[145:130];
-  assign fill_way = f_head[129:128];
+  assign fill0_valid = head_valid & ~head[2];
+  assign fill1_valid = head_valid & head[2];
+  assign fill_entry = head[23:18];
+  assign fill_window = head[17:2];
+  assign fill_way = head[1:0];
   assign fill_context = f_oldest[127:0];
 
   assign data_valid = r_held;

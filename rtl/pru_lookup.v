@@ -24,7 +24,9 @@ module pru_lookup #(
   input      [MISS_ENTRIES-1:0]    entry_valid,
   input      [MISS_ENTRIES*16-1:0] entry_window,
   input      [MISS_ENTRIES*2-1:0]  entry_way,
-  input      [MISS_ENTRIES-1:0]    alloc_prev,
+  input      [MISS_ENTRIES-1:0]    entry_leaving,
+  input      [MISS_ENTRIES-1:0]    entry_nonempty,
+  input      [MISS_ENTRIES*6-1:0]  entry_tail,
   input      [5:0]             free_entry,
   input      [5:0]             free_index,
 
@@ -39,6 +41,8 @@ module pru_lookup #(
   output                       alloc_park,
   output                       park_valid,
   output     [5:0]             park_entry,
+  output                       link_valid,
+  output     [5:0]             link_tail,
   output                       pend_alloc,
   output                       pend_flush,
   output                       pend_port,
@@ -68,6 +72,8 @@ module pru_lookup #(
   output reg [2:0]             s4_kind,
   output reg                   s4_port,
   output reg [1:0]             s4_slot,
+  output reg [7:0]             s4_slot_hot,
+  output reg [3:0]             s4_macro_hot,
   output reg [15:0]            s4_window,
   output reg [15:0]            s4_tag,
   output reg [5:0]             s4_entry,
@@ -94,6 +100,20 @@ module pru_lookup #(
   localparam [2:0] A_FILL = 3'd6;
   localparam [0:0] BANK_BIT = BANK;
 
+  // way w of set s lives in macro (w + s) mod 4
+  function [3:0] to_macros;
+    input [3:0] ways;
+    input [1:0] set_low;
+    begin
+      case (set_low)
+        2'd0: to_macros = ways;
+        2'd1: to_macros = {ways[2:0], ways[3]};
+        2'd2: to_macros = {ways[1:0], ways[3:2]};
+        default: to_macros = {ways[0], ways[3:1]};
+      endcase
+    end
+  endfunction
+
 
   // cycle 2: beat gap, full set and entry matches
   wire beat2_now = beat2_held[{s2_port, s2_slot}];
@@ -101,17 +121,51 @@ module pru_lookup #(
   assign cancel_port = s2_port;
   assign cancel_slot = s2_slot;
 
+  // an entry that may be released in this cycle is left out here; if the
+  // lookup ahead parks on it, it stays and cycle 3 adds it back
   reg [N-1:0] set_match_now;
   reg [N-1:0] win_match_now;
+  reg [3:0]   reserved_now;
+  reg         found_now;
+  reg [5:0]   found_entry_now;
+  reg [1:0]   found_way_now;
+  reg         found_nonempty_now;
+  reg [5:0]   found_tail_now;
   always @* begin : match_entries
     integer i;
+    reserved_now = 4'd0;
+    found_now = 1'b0;
+    found_entry_now = 6'd0;
+    found_way_now = 2'd0;
+    found_nonempty_now = 1'b0;
+    found_tail_now = 6'd0;
     for (i = 0; i < N; i = i + 1) begin
-      set_match_now[i] = entry_window[16*i +: 9] == s2_window[8:0];
+      set_match_now[i] = entry_valid[i] & ~entry_leaving[i] & (entry_window[16*i +: 9] == s2_window[8:0]);
       win_match_now[i] = set_match_now[i] & (entry_window[16*i+9 +: 7] == s2_window[15:9]);
+      reserved_now = reserved_now | (set_match_now[i] ? (4'd1 << entry_way[2*i +: 2]) : 4'd0);
+      found_now = found_now | win_match_now[i];
+      found_entry_now = found_entry_now | (win_match_now[i] ? i[5:0] : 6'd0);
+      found_way_now = found_way_now | (win_match_now[i] ? entry_way[2*i +: 2] : 2'd0);
+      found_nonempty_now = found_nonempty_now | (win_match_now[i] & entry_nonempty[i]);
+      found_tail_now = found_tail_now | (win_match_now[i] ? entry_tail[6*i +: 6] : 6'd0);
     end
   end
 
+  // context macro reads for cycle 3
+  // A port or flush lookup reads every valid way that is not reserved, which
+  // holds the hit way and any victim that needs a write-back, so the reads
+  // are known from the tag valid bits in cycle 2 and registered. A way that
+  // the lookup one ahead reserves meanwhile is read as well. Data from a
+  // read that is not needed is never used.
+  wire [3:0] tag_valid_now = {tag_rdata[103], tag_rdata[71], tag_rdata[39], tag_rdata[7]};
+  wire s2_lookup = (s2_kind == K_PORT) | (s2_kind == K_FLUSH);
+  wire s2_replay = (s2_kind == K_RPASTE) | (s2_kind == K_RFLUSH);
+  wire [3:0] ways_now = s2_lookup ? (tag_valid_now & ~reserved_now) : (s2_replay ? (4'd1 << s2_way) : 4'd0);
+
+  wire [3:0] macros_now = to_macros(ways_now, s2_window[2:1]);
+
   reg        s3_valid;
+  reg [3:0]  s3_read;
   reg [2:0]  s3_kind;
   reg        s3_port;
   reg [1:0]  s3_slot;
@@ -121,16 +175,22 @@ module pru_lookup #(
   reg [5:0]  s3_index;
   reg [1:0]  s3_way;
   reg [31:0] s3_tags;
-  reg [N-1:0] s3_set_match;
-  reg [N-1:0] s3_win_match;
+  reg [3:0]  s3_reserved;
+  reg        s3_found;
+  reg [5:0]  s3_found_entry;
+  reg [1:0]  s3_found_way;
+  reg        s3_found_nonempty;
+  reg [5:0]  s3_found_tail;
   reg        s3_same_window;
   reg        s3_same_set;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
+      s3_read <= 4'd0;
     end else begin
       s3_valid <= s2_valid & ~cancel_valid;
+      s3_read <= (s2_valid & ~cancel_valid) ? macros_now : 4'd0;
     end
   end
 
@@ -144,8 +204,12 @@ module pru_lookup #(
     s3_index <= s2_index;
     s3_way <= s2_way;
     s3_tags <= {tag_rdata[103:96], tag_rdata[71:64], tag_rdata[39:32], tag_rdata[7:0]};
-    s3_set_match <= set_match_now;
-    s3_win_match <= win_match_now;
+    s3_reserved <= reserved_now;
+    s3_found <= found_now;
+    s3_found_entry <= found_entry_now;
+    s3_found_way <= found_way_now;
+    s3_found_nonempty <= found_nonempty_now;
+    s3_found_tail <= found_tail_now;
     s3_same_window <= s2_window == s3_window;
     s3_same_set <= s2_window[8:0] == s3_window[8:0];
   end
@@ -154,38 +218,22 @@ module pru_lookup #(
   assign s3_set = s3_window[8:1];
 
   // cycle 3: the fixed cycle
-  // the previous allocation of this bank is matched by window, every other
-  // match only counts while its entry is still valid
-  reg       prev_alloc;
+  // the lookup one ahead in this bank may have allocated an entry or kept
+  // one alive by parking on it, after this lookup's matches were formed
+  reg       prev_claim;
   reg [5:0] prev_entry;
   reg [1:0] prev_way;
+  reg       prev_linked;
+  reg [5:0] prev_index;
 
   wire [7:0] set = s3_window[8:1];
-  wire prev_window_hit = prev_alloc & s3_same_window;
-  wire prev_set_hit = prev_alloc & s3_same_set;
+  wire prev_window_hit = prev_claim & s3_same_window;
+  wire prev_set_hit = prev_claim & s3_same_set;
 
-  reg [N-1:0] win_live;
-  reg [N-1:0] set_live;
-  reg [5:0]   live_entry;
-  reg         live_any;
-  reg [3:0]   reserved;
-  always @* begin : correct_matches
-    integer i;
-    live_entry = 6'd0;
-    live_any = 1'b0;
-    reserved = 4'd0;
-    for (i = 0; i < N; i = i + 1) begin
-      win_live[i] = s3_win_match[i] & entry_valid[i] & ~alloc_prev[i];
-      set_live[i] = s3_set_match[i] & entry_valid[i] & ~alloc_prev[i];
-      live_entry = live_entry | (win_live[i] ? i[5:0] : 6'd0);
-      live_any = live_any | win_live[i];
-      reserved = reserved | (set_live[i] ? (4'd1 << entry_way[2*i +: 2]) : 4'd0);
-    end
-    reserved = reserved | (prev_set_hit ? (4'd1 << prev_way) : 4'd0);
-  end
-
-  wire has_entry = live_any | prev_window_hit;
-  wire [5:0] entry_found = prev_window_hit ? prev_entry : live_entry;
+  wire [3:0] reserved = s3_reserved | (prev_set_hit ? (4'd1 << prev_way) : 4'd0);
+  wire has_entry = s3_found | prev_window_hit;
+  wire [5:0] entry_found = prev_window_hit ? prev_entry : s3_found_entry;
+  wire [1:0] entry_found_way = prev_window_hit ? prev_way : s3_found_way;
 
   // tag compare
   wire [3:0] tag_valid;
@@ -252,6 +300,14 @@ module pru_lookup #(
   assign alloc_park = act_miss;
   assign park_valid = s3_valid & act_park;
   assign park_entry = entry_found;
+
+  // list link of a park
+  // The tail and list flag come from cycle 2, or from the lookup one ahead
+  // when it parked on the same entry. A replay that empties the list in
+  // cycle 2 leaves the flag set, which only writes the link of the popped
+  // pending entry, whose link is never read again.
+  assign link_valid = park_valid & (prev_window_hit ? prev_linked : s3_found_nonempty);
+  assign link_tail = prev_window_hit ? prev_index : s3_found_tail;
   assign pend_alloc = s3_valid & (act_park | act_miss);
   assign pend_flush = is_flush;
   assign pend_port = s3_port;
@@ -267,49 +323,34 @@ module pru_lookup #(
   assign ret_rsp_port = s3_port;
 
   // context read or forward
+  // the forward matches are formed for every way and then picked by the
+  // read way, one-hot, so the tag compare meets them only at the end
   wire s4_hold = s4_valid & ((s4_act == A_HIT) | (s4_act == A_FILL));
   wire [1:0] read_way = is_replay ? s3_way : (act_miss ? victim_way : hit_way);
+  wire [3:0] replay_hot = 4'd1 << s3_way;
+  wire [3:0] read_hot = is_replay ? replay_hot : (act_miss ? (4'd1 << victim_way) : hit_ways);
 
   reg [3:0] near_c4;
   reg [3:0] near_c5;
-  reg [7:0] near_queue [0:3];
+  reg [3:0] near_queue;
   always @* begin : match_forward
     integer i;
     integer k;
     for (i = 0; i < 4; i = i + 1) begin
       near_c4[i] = s4_hold & (s4_window[8:1] == set) & (s4_way == i[1:0]);
       near_c5[i] = s5_hold & (s5_set == set) & (s5_way == i[1:0]);
+      near_queue[i] = 1'b0;
       for (k = 0; k < 8; k = k + 1) begin
-        near_queue[i][k] = queue_valid[k] & (queue_set[8*k +: 8] == set) & (queue_way[2*k +: 2] == i[1:0]);
+        near_queue[i] = near_queue[i] | (queue_valid[k] & (queue_set[8*k +: 8] == set) & (queue_way[2*k +: 2] == i[1:0]));
       end
     end
   end
 
-  wire fwd_c4 = near_c4[read_way];
-  wire fwd_c5 = near_c5[read_way];
-  wire [7:0] fwd_queue = near_queue[read_way];
+  wire fwd_c4 = |(near_c4 & read_hot);
+  wire fwd_c5 = |(near_c5 & read_hot);
+  wire fwd_queue = |(near_queue & read_hot);
 
-  // macro enables
-  // The macros read a superset of the ways that the lookup needs: the hit way,
-  // or on a miss every valid free way, with no check for a parked window or a
-  // forward. The enables and addresses then wait only on the tag compare and
-  // the reservations. Data from a read that was not needed is never used.
-  wire [3:0] replay_hot = 4'd1 << s3_way;
-  wire lookup_read = s3_valid & (is_port | is_flush);
-  wire [3:0] miss_read = (is_port & ~hit) ? (tag_valid & ~reserved) : 4'd0;
-  wire [3:0] read_ways = (s3_valid & is_replay) ? replay_hot : (lookup_read ? (hit_ways | miss_read) : 4'd0);
-
-  reg [3:0] read_macros;
-  always @* begin
-    case (set[1:0])
-      2'd0: read_macros = read_ways;
-      2'd1: read_macros = {read_ways[2:0], read_ways[3]};
-      2'd2: read_macros = {read_ways[1:0], read_ways[3:2]};
-      default: read_macros = {read_ways[0], read_ways[3:1]};
-    endcase
-  end
-
-  assign ctx_read = read_macros;
+  assign ctx_read = s3_read;
   assign ctx_read_set = set;
   assign ctx_read_valid = s3_valid;
 
@@ -317,11 +358,13 @@ module pru_lookup #(
   always @(posedge clk) begin
     if (!rst_n) begin
       s4_valid <= 1'b0;
-      prev_alloc <= 1'b0;
+      prev_claim <= 1'b0;
+      prev_linked <= 1'b0;
       turn <= 2'd0;
     end else begin
       s4_valid <= s3_valid;
-      prev_alloc <= alloc_valid;
+      prev_claim <= alloc_valid | park_valid;
+      prev_linked <= pend_alloc;
       if (s3_valid & act_miss & ~use_empty) begin
         turn <= victim_way + 2'd1;
       end
@@ -329,12 +372,15 @@ module pru_lookup #(
   end
 
   always @(posedge clk) begin
-    prev_entry <= free_entry;
-    prev_way <= alloc_way;
+    prev_entry <= act_park ? entry_found : free_entry;
+    prev_way <= act_park ? entry_found_way : alloc_way;
+    prev_index <= free_index;
     s4_act <= act;
     s4_kind <= s3_kind;
     s4_port <= s3_port;
     s4_slot <= s3_slot;
+    s4_slot_hot <= 8'd1 << {s3_port, s3_slot};
+    s4_macro_hot <= to_macros(read_hot, set[1:0]);
     s4_window <= s3_window;
     s4_tag <= s3_tag;
     s4_entry <= (act_miss | act_falloc) ? free_entry : (act_park ? entry_found : s3_entry);
@@ -343,7 +389,7 @@ module pru_lookup #(
     s4_vic_valid <= act_miss ? victim_valid : 1'b1;
     s4_victim <= act_miss ? victim_window : s3_window;
     s4_from_c5 <= fwd_c4;
-    s4_from_queue <= ~fwd_c4 & (fwd_c5 | (|fwd_queue));
+    s4_from_queue <= ~fwd_c4 & (fwd_c5 | fwd_queue);
   end
 
 endmodule

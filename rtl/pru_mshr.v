@@ -22,8 +22,6 @@ module pru_mshr #(
   input  [1:0]                park_valid,
   input  [11:0]               park_entry,
   input  [11:0]               park_index,
-  output [1:0]                link_valid,
-  output [11:0]               link_tail,
 
   input  [1:0]                done_valid,
   input  [11:0]               done_entry,
@@ -56,7 +54,9 @@ module pru_mshr #(
   output [MISS_ENTRIES*16-1:0] entry_window,
   output [MISS_ENTRIES*16-1:0] entry_victim,
   output [MISS_ENTRIES*2-1:0]  entry_way,
-  output [MISS_ENTRIES-1:0]    alloc_prev,
+  output [MISS_ENTRIES-1:0]    entry_leaving,
+  output [MISS_ENTRIES-1:0]    entry_nonempty,
+  output [MISS_ENTRIES*6-1:0]  entry_tail,
   output [5:0]                release_count
 );
 
@@ -110,17 +110,17 @@ module pru_mshr #(
   reg [5:0]    head [0:N-1];
   reg [5:0]    tail [0:N-1];
   reg [1:0]    inflight [0:N-1];
-  reg [N-1:0]  alloc_prev_q;
   reg [N-1:0]  release_q;
   reg [5:0]    release_count_q;
 
   wire [N-1:0] release_now;
-  wire [N-1:0] alloc_hot;
+  wire [N-1:0] leaving;
   wire [N-1:0] elig0;
   wire [N-1:0] elig1;
 
   reg [1:0]  pk_valid;
   reg [5:0]  pk_entry [0:1];
+  reg [5:0]  pk_index [0:1];
   reg [1:0]  rp_valid;
   reg [1:0]  rp_wbp;
   reg [5:0]  rp_entry [0:1];
@@ -160,11 +160,9 @@ module pru_mshr #(
       wire rearm_now = (d0 & done_rearm[0]) | (d1 & done_rearm[1]);
       wire single = head[e] == tail[e];
 
-      assign alloc_hot[e] = a0 | a1;
-
       // free when the list is drained and nothing can still reach the way
-      assign release_now[e] = valid[e] & (state[e] == REPLAY) & ~nonempty[e] & (inflight[e] == 2'd0) &
-                              ~wbp[e] & ~rearm[e] & ~park_any;
+      assign leaving[e] = valid[e] & (state[e] == REPLAY) & ~nonempty[e] & (inflight[e] == 2'd0) & ~wbp[e] & ~rearm[e];
+      assign release_now[e] = leaving[e] & ~park_any;
 
       always @(posedge clk) begin
         if (!rst_n) begin
@@ -245,6 +243,9 @@ module pru_mshr #(
       assign elig1[e] = valid[e] & window[e][0] & (state[e] == REPLAY) & nonempty[e] & ~rearm[e] & ~o1 & ~k1;
 
       assign entry_valid[e] = valid[e];
+      assign entry_leaving[e] = leaving[e];
+      assign entry_nonempty[e] = nonempty[e];
+      assign entry_tail[6*e +: 6] = tail[e];
       assign entry_wbp[e] = wbp[e];
       assign entry_fetch_wait[e] = valid[e] & (state[e] == FETCH_WAIT);
       assign entry_window[16*e +: 16] = window[e];
@@ -291,16 +292,11 @@ module pru_mshr #(
   assign free_low = low_found[5:0];
   assign free_high = last_entry - high_found[5:0];
 
-  // park links
-  assign link_valid[0] = park_valid[0] & nonempty[park_entry[IW-1:0]];
-  assign link_valid[1] = park_valid[1] & nonempty[park_entry[IW+5:6]];
-  assign link_tail[5:0] = tail[park_entry[IW-1:0]];
-  assign link_tail[11:6] = tail[park_entry[IW+5:6]];
-
   // replay candidates, one registered per bank
-  // the pick is registered before its list head and fields are read, and
-  // the entries picked and on offer are left out of the next pick whether
-  // or not they are granted, which keeps the grant out of this path
+  // the pick is registered with its list head, whose pending fields are read
+  // in the next cycle; the entries picked and on offer are left out of the
+  // next pick whether or not they are granted, which keeps the grant out of
+  // this path and leaves the head of a picked entry unchanged until its offer
   wire [6:0] found0 = first_set({{(64-N){1'b0}}, elig0});
   wire [6:0] found1 = first_set({{(64-N){1'b0}}, elig1});
   wire [5:0] pick0 = found0[5:0];
@@ -316,10 +312,11 @@ module pru_mshr #(
     end
     pk_entry[0] <= pick0;
     pk_entry[1] <= pick1;
+    pk_index[0] <= head[pick0[IW-1:0]];
+    pk_index[1] <= head[pick1[IW-1:0]];
   end
 
-  assign cand_index[5:0] = head[pk_entry[0][IW-1:0]];
-  assign cand_index[11:6] = head[pk_entry[1][IW-1:0]];
+  assign cand_index = {pk_index[1], pk_index[0]};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -331,8 +328,8 @@ module pru_mshr #(
     rp_entry[1] <= pk_entry[1];
     rp_wbp[0] <= wbp[pk_entry[0][IW-1:0]];
     rp_wbp[1] <= wbp[pk_entry[1][IW-1:0]];
-    rp_index[0] <= head[pk_entry[0][IW-1:0]];
-    rp_index[1] <= head[pk_entry[1][IW-1:0]];
+    rp_index[0] <= pk_index[0];
+    rp_index[1] <= pk_index[1];
     rp_window[0] <= window[pk_entry[0][IW-1:0]];
     rp_window[1] <= window[pk_entry[1][IW-1:0]];
     rp_way[0] <= way[pk_entry[0][IW-1:0]];
@@ -351,7 +348,7 @@ module pru_mshr #(
   assign replay_window = {rp_window[1], rp_window[0]};
   assign replay_way = {rp_way[1], rp_way[0]};
 
-  // allocation and release history
+  // release history
   reg [5:0] release_sum;
   always @* begin : count_releases
     integer i;
@@ -363,17 +360,14 @@ module pru_mshr #(
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      alloc_prev_q <= {N{1'b0}};
       release_q <= {N{1'b0}};
       release_count_q <= 6'd0;
     end else begin
-      alloc_prev_q <= alloc_hot;
       release_q <= release_now;
       release_count_q <= release_sum;
     end
   end
 
-  assign alloc_prev = alloc_prev_q;
   assign release_count = release_count_q;
 
 endmodule
