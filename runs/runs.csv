@@ -11,3 +11,8 @@ place-4,5dc769f,16,placement (repair stage),-230,-44782,,,,,35903,49.6,place-4.r
 place-5,f5724f9,16,placement with trial global route,-99,-77755,19,0,,,36054,49.8,place-4.rst
 full-1,f5724f9,16,clock tree,-276,-634124,-3.5,,,,38578,53,full-pass-1.rst
 full-1,f5724f9,16,global route,-297,-752625,0.3,0,,124310,38762,54,full-pass-1.rst
+t2a,cbed342,16,placement (repair stage),-117,-83300,,,,88519,35961,,place-6.rst
+t2b,b6b46f4,16,placement (repair stage),-8,-8,,,,79061,35494,,place-6.rst
+t2c,91d56b3,16,placement (repair stage),0.3,0,,,,80257,35640,,place-6.rst
+t2d,df5666f,16,placement (repair stage),0.2,0,,,,80648,35624,,place-6.rst
+t2e,697d380,16,placement with trial global route,-11.9,-203,19,0,,79564,35553,,place-6.rst

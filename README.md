@@ -12,31 +12,32 @@ over APB. The block is ASAP7, one flat level with 21 SRAM macros, clocked at
 
 ![placement density of the placed block, north up, bank 0 SRAMs along the north edge, bank 1 along the south, pending buffer in the middle band](doc/images/placed.png)
 
-The picture is the placement density of place-5 on the 222 x 333 um outline,
+The picture is the placement density of t2e on the 222 x 333 um outline,
 drawn by `make place-report` (flow/scripts/place_report.tcl). Its global-route
 congestion map is doc/images/congestion.png.
 
 The design is **not signed off**. The RTL passes its testbench and is placed
-on the designed floorplan, but placement timing is not yet within the target.
-The first full pass (full-1) has a clock tree and a global route, and was in
-detailed routing when this was written. No check of sign-off has a result on
-a final layout yet, and RTL freeze has not been declared. Every open item
-stands in `signoff/pending`.
+on the designed floorplan within the placement target (t2e, -12 ps). The first
+full pass (full-1, on the earlier RTL of place-5) reached global route, and its
+detailed route was stopped in its second iteration. No check of sign-off has a
+result on a final layout yet, and RTL freeze has not been declared. Every open
+item stands in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput on the sustained workload | 64 GB/s | 64.0 GB/s | bench `+test=workload`, RTL f5724f9, testbench 6fbcdc9 |
+| Throughput on the sustained workload | 64 GB/s | 64.0 GB/s | bench `+test=workload`, RTL 697d380, testbench 6fbcdc9 |
 | Hit latency | 7 cycles | 6 cycles | bench `+test=latency`, same |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass, 99.6% and 99.2%, 27 of 30 and 19 of 20 | `make bench`, same |
-| Four-state reset simulation | no unknown control output | pass | `make four-state`, commit ffde19f |
-| Setup at SS, `func`, after placement | WNS 0 (placement target -50 ps) | -99 ps | runs/place-4.rst (place-5) |
-| Setup at SS after global route | WNS 0 | -297 ps, no setup repair | runs/full-pass-1.rst (full-1) |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass, 99.7% and 99.2%, 29 of 30 and 18 of 20 | `make bench`, same |
+| Four-state reset simulation | no unknown control output | pass | `make four-state`, RTL 697d380 |
+| Setup at SS, `func`, after placement | WNS 0 (placement target -50 ps) | -12 ps, TNS -0.2 ns | runs/place-6.rst (t2e) |
+| Hold at SS, ideal clocks, after placement | 0 | +19 ps | runs/place-6.rst (t2e) |
+| Setup at SS after global route | WNS 0 | -297 ps, no setup repair, earlier RTL | runs/full-pass-1.rst (full-1) |
 | Hold at FF after global route | 0 | +0.3 ps | runs/full-pass-1.rst (full-1) |
 | Global-route overflow | 0 | 0 | runs/full-pass-1.rst (full-1) |
-| Standard cells | about 50,000 (locked plan 100,000) | 88,761 after synthesis, 124,310 at global route | runs/full-pass-1.rst |
-| Outline | 1.5:1, 52% utilization | 222 x 333 um, 49.8% after placement, 54% at global route | runs/place-4.rst, runs/full-pass-1.rst |
+| Standard cells | about 50,000 (locked plan 100,000) | 79,564 after synthesis (t2e); 124,310 at global route of full-1 | runs/place-6.rst, runs/full-pass-1.rst |
+| Outline | 1.5:1, 52% utilization | 222 x 333 um, 49.8% after placement (place-5), 54% at global route (full-1) | runs/place-4.rst, runs/full-pass-1.rst |
 | Scan shift through every chain | 17 chains | 17 of 17 on the placed netlists | runs/scan-shift.rst |
 | Port budgets, clock skew, IR drop, SLVT share, DRC, LVS | see the requirements | no final layout yet | |
 
@@ -80,22 +81,24 @@ clean clone, most of it in timing-driven global placement, so it is over the
 
 ## Open items
 
-- Placement timing misses its target of -50 ps by 49 ps (place-5). The worst
-  paths run from the miss entries' valid and allocation flags through the
-  reservations of cycle 3, from the fetch candidate's window compare, and
-  through the egress payload select (runs/place-4.rst).
+- Placement timing meets its target at -12 ps (t2e). Global route reads
+  -55 ps, and the limit is the cycle-5 credit compare, then the miss entries'
+  allocation registers and the egress queue head (runs/place-6.rst).
 - The clock tree spreads the register clocks over about 120 ps at SS, which
   costs setup, needed 28,000 hold buffers, and will fail sign-off's 30 ps bound
   on port registers. The tree setting is changed after full-1, and the port
   registers and the scan chain order still need work (runs/full-pass-1.rst).
 - Setup repair after the tree made no progress with both corners loaded, so
   it is left to the routed database.
+- Detailed routing of full-1 (124,310 cells) ended its first iteration with
+  34,204 violations at 41 GB and was stopped in the second at 44 GB of the
+  machine's 47. The next pass starts from t2e with the new tree setting.
 - The locked limits plan 100,000 cells while the requirements say about
   50,000. The row `cells_requirement` in `signoff/pending` carries the figure.
 - The scan and four-state simulations need Icarus Verilog 13. CI checks for
   it.
-- Bench mutants that survive: a pending-buffer write enable during a replay's
-  read and a reset value of the context-queue flag (both changing no output,
-  by reasoning, since the prover could not model the RTL), the high time bits
-  of the fault log (reached only after 2^32 cycles), and a ninth response
-  place for port 1 (the specification leaves that timing free).
+- Bench mutants that survive (RTL 697d380): a pending-buffer write enable
+  during a replay's read and a reset value of a context-queue flag, both
+  changing no output by reasoning (the prover could not model the RTL), and
+  the condition that loads a miss list's head (pru_mshr.v, line 221), which
+  still needs a better test.
