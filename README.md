@@ -19,7 +19,8 @@ congestion map is doc/images/congestion.png.
 The design is **not signed off**. The RTL passes its testbench and is placed
 on the designed floorplan within the placement target (t2e, -12 ps). The first
 full pass (full-1, on the earlier RTL of place-5) reached global route, and its
-detailed route was stopped in its second iteration. No check of sign-off has a
+detailed route was stopped in its second iteration. The second (full-2, on t2e)
+has a clock tree. No check of sign-off has a
 result on a final layout yet, and RTL freeze has not been declared. Every open
 item stands in `signoff/pending`.
 
@@ -84,15 +85,19 @@ clean clone, most of it in timing-driven global placement, so it is over the
 - Placement timing meets its target at -12 ps (t2e). Global route reads
   -55 ps, and the limit is the cycle-5 credit compare, then the miss entries'
   allocation registers and the egress queue head (runs/place-6.rst).
-- The clock tree spreads the register clocks over about 120 ps at SS, which
-  costs setup, needed 28,000 hold buffers, and will fail sign-off's 30 ps bound
-  on port registers. The tree setting is changed after full-1, and the port
-  registers and the scan chain order still need work (runs/full-pass-1.rst).
+- The clock tree is the main open item. On t2e (full-2) it spreads the
+  register clocks from 426 to 584 ps at SS, needed 29,000 hold buffers, and
+  takes setup from -12 ps at placement to -286 ps, worst at clock-gate enables
+  and SRAM write data. It will also fail sign-off's 30 ps bound on port
+  registers. Clock gates beside their registers, balanced port registers and
+  scan chains ordered by clock branch are the next steps
+  (runs/full-pass-1.rst, runs/full-pass-2.rst).
 - Setup repair after the tree made no progress with both corners loaded, so
   it is left to the routed database.
 - Detailed routing of full-1 (124,310 cells) ended its first iteration with
   34,204 violations at 41 GB and was stopped in the second at 44 GB of the
-  machine's 47. The next pass starts from t2e with the new tree setting.
+  machine's 47. It should start again only once the tree and hold buffers
+  are mended.
 - The locked limits plan 100,000 cells while the requirements say about
   50,000. The row `cells_requirement` in `signoff/pending` carries the figure.
 - The scan and four-state simulations need Icarus Verilog 13. CI checks for
