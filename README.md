@@ -20,9 +20,8 @@ The design is **not signed off**. The RTL passes its testbench and is placed
 on the designed floorplan within the placement target (t2e, -12 ps). The first
 full pass (full-1, on the earlier RTL of place-5) reached global route, and its
 detailed route was stopped in its second iteration. The second (full-2, on t2e)
-has a clock tree. No check of sign-off has a
-result on a final layout yet, and RTL freeze has not been declared. Every open
-item stands in `signoff/pending`.
+has a clock tree. No check of sign-off has a result on a final layout yet, and
+RTL freeze has not been declared. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
