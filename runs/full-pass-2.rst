@@ -31,11 +31,24 @@ The next steps are in the tree, not the RTL: clock gates placed beside their reg
 clocked later (or their enables timed with the gate's own latency), the port registers
 balanced to the mean, and the scan chains ordered by clock branch to cut the hold buffers.
 
-======================  ========  =========  ===========  ===========
-stage                   WNS (ps)  hold (ps)  design area  utilization
-======================  ========  =========  ===========  ===========
-placement (t2e)         -12       +19        35,553 um2   49.1%
-clock tree              -286      +2.8       38,901 um2   54%
-======================  ========  =========  ===========  ===========
+Global route
+------------
 
-Global route of full-2 was running when this record was written.
+Global route had no overflow (M3 42.2%, M7 6.2%). Hold repair on the routed estimate found
+2,378 endpoints and inserted 1,674 buffers, and stopped with hold at -24 ps::
+
+    worst slack max -281.77
+    worst slack min -24.05
+    tns max -286714.34
+
+======================  ========  =========  ===========  ===========  ========
+stage                   WNS (ps)  hold (ps)  design area  utilization  overflow
+======================  ========  =========  ===========  ===========  ========
+placement (t2e)         -12       +19        35,553 um2   49.1%        0
+clock tree              -286      +2.8       38,901 um2   54%
+global route            -282      -24        39,045 um2   54%          0
+======================  ========  =========  ===========  ===========  ========
+
+Detailed routing of full-2 (119,156 cells) was started and stopped in its first iteration,
+since it could not end within the session and the tree is to be mended first. No fill,
+GDS or sign-off run exists for full-2.

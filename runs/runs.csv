@@ -17,3 +17,4 @@ t2c,91d56b3,16,placement (repair stage),0.3,0,,,,80257,35640,,place-6.rst
 t2d,df5666f,16,placement (repair stage),0.2,0,,,,80648,35624,,place-6.rst
 t2e,697d380,16,placement with trial global route,-11.9,-203,19,0,,79564,35553,,place-6.rst
 full-2,697d380,16,clock tree,-286,-243644,2.8,,,,38901,54,full-pass-2.rst
+full-2,697d380,16,global route,-282,-286714,-24,0,,119156,39045,54,full-pass-2.rst
