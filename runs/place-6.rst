@@ -73,3 +73,8 @@ Behaviour that changed
 What limits t2e at global placement is the cycle-5 credit compare in the context update
 (-113 ps), which feeds the egress enqueue, the ingress slot release and the reservation
 counters, then the miss entries' allocation registers and the egress queue head.
+
+A clean ``make place check-floorplan early`` of the same RTL in the base variant at 8
+threads gave the same placement: design area 35,553 um2, utilization 49.1%, worst slack
+-11.9 ps. Its placement, floorplan and scan checks pass, and so does ``signoff run
+--early``.
