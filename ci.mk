@@ -17,6 +17,11 @@ model:
 four-state:
 	bash scripts/four_state_sim.sh
 
+# formal proofs on the rtl, each beside damaged copies that must fail
+.PHONY: proofs
+proofs:
+	python3 tests/proofs/mshr_alloc_pop.py
+
 ci: bench place early check-floorplan four-state
 
 # shift through every chain of the final netlist
