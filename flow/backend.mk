@@ -1,5 +1,9 @@
 export PRU_SDC = $(abspath flow/pru.sdc)
 
+# Detailed routing repeats exactly at a fixed count too. At 120,000 cells it took 41 GB
+# at 8 threads, so it is given 10 of the 15 cores and not more.
+export ROUTE_THREADS ?= 10
+
 # The final database comes from the filled one, or from an ECO round in its own variant:
 # make final FLOW_VARIANT=eco_timing FINAL_FROM=5_4_eco
 FINAL_FROM ?= 5_3_fill
@@ -49,3 +53,7 @@ $(VIEWS)/pru_%.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/4_cts.sdc flow/s
 	$(ORFS) run RUN_SCRIPT=flow/scripts/views.tcl RUN_LOG_NAME_STEM=7_views_$* VIEW_CORNER=$*
 
 $(VIEWS)/pru.lef $(VIEWS)/pru.v $(VIEWS)/pru.sdc: $(VIEWS)/pru_slow.lib
+
+# the tree stage's own helper scripts
+$(FLOW_RESULTS)/4_cts.inputs: flow/scripts/icg_clone.tcl
+$(FLOW_RESULTS)/4_cts.inputs: flow/scripts/clock_balance.tcl flow/scripts/scan_reorder.tcl

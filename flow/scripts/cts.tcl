@@ -31,12 +31,27 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [dict size $srams]"
 
+source [file join [file dirname [info script]] icg_clone.tcl]
+# The copies' enables now fan out across their old gate's span, and the copies stand where
+# their groups' centres fell.
+estimate_parasitics -placement
+repair_design
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+estimate_parasitics -placement
+
 # The tree routes round the SRAMs. With leaf clusters of 30 registers within 60 um and no
 # regard for the macros, the registers' arrivals at SS spread from 370 to 570 ps, and the
 # leaves in the south-east corner came late. With the default clusters and the macros as
 # obstructions they spread from 424 to 546 ps.
+# Only the clock ports' nets get a tree, so the gates drive their registers directly.
+set clock_nets {}
+foreach port {clk pclk} {
+  lappend clock_nets [[[ord::get_db_block] findBTerm $port] getNet]
+}
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
-  -obstruction_aware -repair_clock_nets
+  -obstruction_aware -repair_clock_nets -clk_nets [lmap net $clock_nets {$net getName}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -92,6 +107,8 @@ proc driver_of {net} {
 proc sta_pin {iterm} {
   return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
+
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Each SRAM clock leads the mean clock of the registers that drive its inputs by 40 ps at
 # the fast corner, where hold binds. That covers the macros' 50 ps hold without a delay
@@ -318,18 +335,29 @@ for {set round 0} {$round < 4} {incr round} {
 }
 report_srams
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Port budgets count from the tree's mean arrival, so the constraints are read again now.
 set ::clock_tree_built 1
 read_sdc $::env(PRU_SDC)
 estimate_parasitics -placement
 
 # repair
-# Setup repair is left to the routed database. With both corners loaded it made no progress
-# in 25 minutes from 6,225 failing endpoints, in buffer removal and then in timing updates.
+# With both corners loaded, setup repair once made no progress in 25 minutes from 6,225
+# failing endpoints, in buffer removal and then in timing updates. With the balanced tree
+# the misses are mostly clock-gate enables and SRAM inputs, and repair runs without buffer
+# removal and its last pass, on the worst half of the failing endpoints.
 # One hold pass can stop short (RSZ-0064) with a few hundred scan inputs left, which a
-# second pass clears.
-repair_timing -hold -hold_margin 10
-repair_timing -hold -hold_margin 10
+# second pass clears. The platform bars the hold buffers (HB*xp67) with its other narrow
+# cells, and they are freed here, since one of them holds as much as three plain buffers.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_last_gasp -repair_tns 50 \
+  -max_passes 20
+unset_dont_use [get_lib_cells */HB*xp67*]
+repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5
+set_dont_use [get_lib_cells */HB*xp67*]
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -3,6 +3,8 @@ if {![grt::have_routes]} {
   error "5_1_grt.odb has no global routes"
 }
 
+# Detailed routing takes most of the run and gets threads of its own (ROUTE_THREADS).
+set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -drc_report_iter_step 5 -verbose 1

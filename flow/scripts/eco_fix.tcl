@@ -52,8 +52,11 @@ report_worst_slack -max
 report_worst_slack -min
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
-repair_timing -hold -hold_margin 10
+# hold buffers freed as in the tree stage
+unset_dont_use [get_lib_cells */HB*xp67*]
+repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5
+set_dont_use [get_lib_cells */HB*xp67*]
 
 # Only new and resized cells may move in legalization, so every other cell is locked
 # around it and given back its status after.

@@ -40,8 +40,11 @@ report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_design
-repair_timing -hold -hold_margin 10
-repair_timing -hold -hold_margin 10
+# hold buffers freed as in the tree stage
+unset_dont_use [get_lib_cells */HB*xp67*]
+repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5
+set_dont_use [get_lib_cells */HB*xp67*]
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose

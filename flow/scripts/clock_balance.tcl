@@ -1,0 +1,261 @@
+# Leaf balancing after the tree, sourced by cts.tcl with its clock procs defined.
+#
+# The tree builder leaves some leaf buffers far from their registers: on the first probe with
+# split clock gates, 298 clock nets had a sink over 30 um from the driver, up to 156 um, and
+# the east-edge port registers of the read master came 95 ps behind their leaf buffer. The
+# registers' arrivals at FF then ran from 240 to 364 ps around a median of 284. Here every
+# leaf is first brought to its registers, and then each leaf and each clock gate is held to
+# the median arrival: an early one gets delay buffers ahead of it, a late one is hung from
+# an earlier net of the tree through a buffer of its own.
+
+set balance_window 12.0
+set balance_reach 25.0
+
+proc balance_wire_delay {length} {
+  return [expr {0.69 * 0.0193 * $length * (0.172 * $length / 2 + 1.5)}]
+}
+
+proc is_clock_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# every buffer and clock gate of the clk tree, with the nets that each drives
+proc balance_tree {} {
+  set block [ord::get_db_block]
+  set found {}
+  set queue [list [[$block findBTerm clk] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_clock_buffer $inst]} {
+        set output [$inst findITerm Y]
+      } elseif {[is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [$inst findITerm GCLK]
+      } else {
+        continue
+      }
+      if {[dict exists $found [$inst getName]] || [$output getNet] eq "NULL"} continue
+      dict set found [$inst getName] [$output getNet]
+      lappend queue [$output getNet]
+    }
+  }
+  return $found
+}
+
+proc register_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_clock_buffer $inst] || [is_clock_gate $inst] || [[$inst getMaster] isBlock]} continue
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+
+# loads other than registers, dummy loads of the tree builder aside
+proc other_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_clock_buffer $inst] && [[$inst findITerm Y] getNet] eq "NULL"} continue
+    if {[is_clock_buffer $inst] || [is_clock_gate $inst] || [[$inst getMaster] isBlock]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# leaves to their registers
+set block [ord::get_db_block]
+set leaves_moved 0
+dict for {name net} [balance_tree] {
+  set inst [$block findInst $name]
+  if {![is_clock_buffer $inst]} continue
+  set sinks [register_sinks $net]
+  if {![llength $sinks] || [llength [other_sinks $net]]} continue
+  lassign [[$inst findITerm Y] getAvgXY] found x y
+  set xs {}
+  set ys {}
+  set reach 0.0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    lappend xs $sink_x
+    lappend ys $sink_y
+    set reach [expr {max($reach, [ord::dbu_to_microns [expr {abs($sink_x - $x) + abs($sink_y - $y)}]])}]
+  }
+  if {$reach <= $balance_reach} continue
+  set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign [$inst getLocation] old_x old_y
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $name/A] \
+    -location [list [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $old_y]] \
+    -buffer_name leaf_feed_$leaves_moved -net_name leaf_feed_$leaves_moved
+  $inst setLocation $centre_x $centre_y
+  incr leaves_moved
+}
+puts "clock leaves brought to their registers: $leaves_moved"
+
+# the balanced units: leaf buffers by their own registers, clock gates by all below them
+proc balance_units {} {
+  set block [ord::get_db_block]
+  set units {}
+  set tree [balance_tree]
+  dict for {name net} $tree {
+    set inst [$block findInst $name]
+    if {[is_clock_gate $inst]} {
+      set pins {}
+      set queue [list $net]
+      while {[llength $queue]} {
+        set queue [lassign $queue below]
+        lappend pins {*}[register_sinks $below]
+        foreach iterm [$below getITerms] {
+          set child [$iterm getInst]
+          if {[$iterm isInputSignal] && [is_clock_buffer $child] && [[$child findITerm Y] getNet] ne "NULL"} {
+            lappend queue [[$child findITerm Y] getNet]
+          }
+        }
+      }
+      if {[llength $pins]} {
+        dict set units $name [list CLK $pins]
+      }
+    } else {
+      # A buffer that also drives other buffers or gates would carry them along.
+      set pins [register_sinks $net]
+      if {[llength $pins] && ![llength [other_sinks $net]]} {
+        dict set units $name [list A $pins]
+      }
+    }
+  }
+  return $units
+}
+
+proc mean_arrival {iterms} {
+  set total 0.0
+  set count 0
+  foreach iterm $iterms {
+    set arrival [clock_arrival [sta_pin $iterm] fast clk]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {!$count} {
+    return ""
+  }
+  return [expr {$total / $count}]
+}
+
+# free-running tree nets of clk as taps, with the arrival at their driver
+proc balance_taps {} {
+  set taps {}
+  foreach net [tree_nets [[[[ord::get_db_block] findBTerm clk] getNet] getName]] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    set arrival [clock_arrival [sta_pin $driver] fast clk]
+    if {$arrival eq ""} continue
+    lassign [$driver getAvgXY] found x y
+    lappend taps [list $net $arrival $x $y]
+  }
+  return $taps
+}
+
+# Each tree net takes at most two new taps, so that no early net is loaded down.
+set balance_delays 0
+set balance_taps_made 0
+set tap_use {}
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  sta::find_timing
+  set arrivals {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock] || [is_clock_gate $inst]} continue
+    set arrival [clock_arrival $pin fast clk]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  set target [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+  set early {}
+  set late {}
+  dict for {name unit} [balance_units] {
+    lassign $unit input pins
+    set error [expr {[mean_arrival $pins] - $target}]
+    if {$error < -$balance_window} {
+      lappend early [list $name $input $error]
+    } elseif {$error > $balance_window} {
+      lappend late [list $name $input $error]
+    }
+  }
+  puts [format "clock balance, round %d: target %.1f ps at FF, %d early, %d late" $round $target \
+    [llength $early] [llength $late]]
+  if {![llength $early] && ![llength $late]} break
+
+  # Delay buffers go in first, since the resizer's own parasitics must still match the netlist.
+  # An early unit gets one delay buffer a round for each 10 ps that it leads by.
+  foreach item $early {
+    lassign $item name input error
+    lassign [[[$block findInst $name] findITerm $input] getAvgXY] found x y
+    set count [expr {max(1, int(-$error / 10.0))}]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/$input] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name balance_delay_$balance_delays -net_name balance_delay_$balance_delays
+      incr balance_delays
+    }
+  }
+
+  # A late unit takes the tap that brings its input nearest its aim.
+  set taps [expr {[llength $late] ? [balance_taps] : {}}]
+  foreach item $late {
+    lassign $item name input error
+    set pin [get_pins $name/$input]
+    set aim [expr {[clock_arrival $pin fast clk] - $error}]
+    lassign [[[$block findInst $name] findITerm $input] getAvgXY] found x y
+    set best ""
+    set best_cost 1e9
+    foreach tap $taps {
+      lassign $tap net arrival tap_x tap_y
+      if {[dict exists $tap_use [$net getName]] && [dict get $tap_use [$net getName]] >= 2} continue
+      set length [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+      set late_by [expr {$arrival + 14.0 + [balance_wire_delay $length] - $aim}]
+      set cost [expr {$late_by > 0 ? 4 * $late_by : -$late_by}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list $net $tap_x $tap_y]
+      }
+    }
+    if {$best eq "" || $best_cost >= 4 * $error} continue
+    lassign $best net tap_x tap_y
+    dict incr tap_use [$net getName]
+    set feed [odb::dbNet_create $block balance_tap_$balance_taps_made]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] \
+      balance_tap_$balance_taps_made]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $feed
+    $buffer setLocation $tap_x $tap_y
+    $buffer setPlacementStatus PLACED
+    set iterm [[$block findInst $name] findITerm $input]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $feed
+    # a feed buffer left without loads goes
+    set driver [driver_of $old]
+    if {[llength [$old getITerms]] == 1 && $driver ne "NULL" && [string match leaf_feed_* [[$driver getInst] getName]]} {
+      set inst [$driver getInst]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $old
+    }
+    incr balance_taps_made
+  }
+
+}
+puts "clock balance: $balance_taps_made new taps, $balance_delays delay buffers"
