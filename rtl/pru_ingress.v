@@ -46,6 +46,8 @@ module pru_ingress (
 
   wire [3:0] beat1_we;
   wire [3:0] beat2_we;
+  wire [3:0] arm_first;
+  wire [3:0] arm_second;
   wire [3:0] grant_hot;
   wire [3:0] cancel_hot;
 
@@ -57,8 +59,12 @@ module pru_ingress (
       reg [255:0] beat1_data;
       reg [255:0] beat2_data;
 
-      assign beat1_we[s] = (start_new | restart) & (first_slot == s);
-      assign beat2_we[s] = second & (hold_slot == s);
+      // The port's valid and first-beat mark arrive late in the cycle, so the
+      // slot decode comes from registers alone and they meet it last.
+      assign arm_first[s] = ing_ready & (first_slot == s);
+      assign arm_second[s] = ing_ready & expect_second & (hold_slot == s);
+      assign beat1_we[s] = (ing_valid & first_mark) & arm_first[s];
+      assign beat2_we[s] = (ing_valid & ~first_mark) & arm_second[s];
       assign grant_hot[s] = req_grant & issue_hot[s];
       assign cancel_hot[s] = cancel_valid & (cancel_slot == s);
 
