@@ -22,7 +22,7 @@ four-state:
 proofs:
 	python3 tests/proofs/mshr_alloc_pop.py
 
-ci: bench place early check-floorplan four-state
+ci: bench proofs place early check-floorplan four-state
 
 # shift through every chain of the final netlist
 scan-shift: $(FLOW_RESULTS)/6_final.odb
@@ -37,5 +37,5 @@ scan-shift-tests: $(FLOW_RESULTS)/6_final.odb
 signoff: $(FLOW_RESULTS)/6_final.odb
 	status=0; \
 	$(SIGNOFF) || status=1; \
-	$(MAKE) -k check-floorplan check-final scan-shift four-state || status=1; \
+	$(MAKE) -k check-floorplan check-final scan-shift four-state proofs || status=1; \
 	exit $$status

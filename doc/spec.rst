@@ -648,7 +648,11 @@ Scan and clock gating
 ---------------------
 
 The flow inserts 16 mux-D scan chains in ``clk``, stitched by location and
-balanced to within 10%, and one chain in ``pclk``. With about 15,000 flops in
+balanced to within 10%, and one chain in ``pclk``. Once the clock tree is
+built, each chain is reordered so that it passes through the flops of one
+clock leaf before it moves to the next. The chains keep their flops, and the
+number of leaf changes along them falls from about 15,800 to about 2,300, so
+that few direct QN to SI links cross between leaves that may be skewed. With about 15,000 flops in
 ``clk`` a chain holds about 940. The ``pclk`` chain holds under 100 flops and
 is not balanced against the others. In ``shift`` both clocks run at 100 MHz,
 ``scan_en`` and ``test_mode`` are held at 1 by case analysis, and the SRAMs are
@@ -661,6 +665,23 @@ and its skid register, the egress descriptors, the write-queue entries, the
 fill-queue entries and the fields of each pending
 entry. ``test_mode`` drives the gates' test enable, so every gate is open in
 ``shift``.
+
+Synthesis gives one gate to each enable, and 50 of the 178 gates drive 128 to
+564 registers. Ahead of the tree the flow copies every gate so that each copy
+drives one compact group of at most 16 registers, and makes every gate an
+``ICGx4_ASAP7_75t_R``. The copies share their gate's clock, enable and test
+enable, so the function is unchanged. Only the clock ports' nets get a tree,
+so each gate drives its registers directly and its clock pin is only the
+gate's own delay ahead of them. The enables of the first-beat and second-beat
+gates of each ingress slot come from the port's valid and first-beat mark
+within the cycle, so they are the tightest paths of the tree stage.
+
+After the tree, every leaf buffer more than 25 um from one of its registers
+is moved to the centre of its registers with a buffer left in its old place,
+and every leaf and every gate is held to within 12 ps of the median register
+arrival at FF. An early one gets delay buffers ahead of it. A late one is hung
+from an earlier net of the tree through a buffer of its own, at most two such
+taps to a net.
 
 The SRAM clock pins are placed on the tree about 40 ps ahead of the registers
 that drive them at the FF corner, where hold binds (about 70 ps at SS). The

@@ -236,7 +236,7 @@ for {set round 0} {$round < 4} {incr round} {
     if {$best eq "" || $best_cost >= 4 * $error} continue
     lassign $best net tap_x tap_y
     dict incr tap_use [$net getName]
-    set feed [odb::dbNet_create $block balance_tap_$balance_taps_made]
+    set feed [odb::dbNet_create $block balance_feed_$balance_taps_made]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] \
       balance_tap_$balance_taps_made]
     [$buffer findITerm A] connect $net

@@ -29,6 +29,21 @@ if {$spef != 0 && $spef != 2} {
 
 remove_fillers
 
+# A net that shares its name with a cell breaks the Verilog netlist. The first balanced tree
+# named its tap nets after their buffers (balance_tap_N), and they are renamed here.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  if {![regexp {^balance_tap_([0-9]+)$} $name -> number]} {
+    error "net $name has the name of a cell"
+  }
+  $net rename balance_feed_$number
+  incr renamed
+}
+puts "nets renamed: $renamed"
+
 # every cell as it stands before the round: master, place and nets on its pins
 proc connections {inst} {
   set nets {}
@@ -51,7 +66,8 @@ if {!$spef} {
 report_worst_slack -max
 report_worst_slack -min
 repair_design
-repair_timing -setup -setup_margin 0
+# as after the tree, without buffer removal, which stalled with both corners loaded
+repair_timing -setup -setup_margin 0 -skip_buffer_removal -max_passes 20
 # hold buffers freed as in the tree stage
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin 5
