@@ -16,6 +16,12 @@ at the SS corner (0.63 V, 100 C). The targets are those of the Chejura-PRU
 requirements. Everything seen at the ports and registers is specified in the
 Chejura-PRU interface, which this document cites by section.
 
+The RTL that this document describes is frozen. The last change before the
+freeze decodes each ingress slot's beat enables from registers, so that the
+port's valid and first-beat mark pass two gates on their way to the clock-gate
+enables (see Scan and clock gating). Any later change to the function is made
+as an ECO on the layout.
+
 
 Units
 -----
@@ -674,7 +680,9 @@ enable, so the function is unchanged. Only the clock ports' nets get a tree,
 so each gate drives its registers directly and its clock pin is only the
 gate's own delay ahead of them. The enables of the first-beat and second-beat
 gates of each ingress slot come from the port's valid and first-beat mark
-within the cycle, so they are the tightest paths of the tree stage.
+within the cycle, so they are the tightest paths of the tree stage. The slot
+decode and the registered ready are combined first, and the two port inputs
+meet the result last, through two gates.
 
 After the tree, every leaf buffer more than 25 um from one of its registers
 is moved to the centre of its registers with a buffer left in its old place,

@@ -18,3 +18,8 @@ t2d,df5666f,16,placement (repair stage),0.2,0,,,,80648,35624,,place-6.rst
 t2e,697d380,16,placement with trial global route,-11.9,-203,19,0,,79564,35553,,place-6.rst
 full-2,697d380,16,clock tree,-286,-243644,2.8,,,,38901,54,full-pass-2.rst
 full-2,697d380,16,global route,-282,-286714,-24,0,,119156,39045,54,full-pass-2.rst
+full-3,697d380,16,clock tree,-66.9,-1288,-3.1,,,,36505,50,full-pass-3.rst
+full-3,697d380,16,global route,-98.4,,4.9,0,,88693,36529,50,full-pass-3.rst
+full-3,697d380,16,detailed route and sign-off extraction,-148.3,,-58.6,0,0,88693,36529,50.5,full-pass-3.rst
+full-4,6576369,16,clock tree,-68.3,,2.8,,,,36500,50,full-pass-4.rst
+full-4,6576369,16,global route,-85.8,,4.9,0,,,,,full-pass-4.rst

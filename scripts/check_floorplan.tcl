@@ -369,12 +369,19 @@ for {set chain 0} {$chain < 17} {incr chain} {
     set net [net_of $inst QN]
     if {$net eq "NULL" || [llength $flops] > 100000} break
   }
+  # the port's driver, through its port buffer
   set gated 0
   set gate ""
-  foreach iterm [[$out getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set gate [$iterm getInst]
+  set out_net [$out getNet]
+  for {set depth 0} {$depth < 32 && $out_net ne "NULL"} {incr depth} {
+    set gate ""
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
     }
+    if {$gate eq "" || ![string match BUF* [[$gate getMaster] getName]]} break
+    set out_net [net_of $gate A]
   }
   if {$net ne "NULL" && $gate ne "" && [string match AND2* [[$gate getMaster] getName]]} {
     set ends [buffered_nets $net]

@@ -11,6 +11,11 @@
 set balance_window 12.0
 set balance_reach 25.0
 
+# A new tap stands at most 60 um from its unit. In the first run of this stage, a unit
+# was hung from the root net 330 um away, where the Elmore estimate gave 131 ps and the
+# wire took 270 with its slew, and three SRAMs then hung from that late net.
+set balance_tap_reach 60.0
+
 proc balance_wire_delay {length} {
   return [expr {0.69 * 0.0193 * $length * (0.172 * $length / 2 + 1.5)}]
 }
@@ -226,6 +231,7 @@ for {set round 0} {$round < 4} {incr round} {
       lassign $tap net arrival tap_x tap_y
       if {[dict exists $tap_use [$net getName]] && [dict get $tap_use [$net getName]] >= 2} continue
       set length [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+      if {$length > $balance_tap_reach} continue
       set late_by [expr {$arrival + 14.0 + [balance_wire_delay $length] - $aim}]
       set cost [expr {$late_by > 0 ? 4 * $late_by : -$late_by}]
       if {$cost < $best_cost} {

@@ -33,7 +33,10 @@ puts "SRAM clock pins taken off the tree: [dict size $srams]"
 
 source [file join [file dirname [info script]] icg_clone.tcl]
 # The copies' enables now fan out across their old gate's span, and the copies stand where
-# their groups' centres fell.
+# their groups' centres fell. test_mode reaches every copy's SE pin, and a net held by case
+# analysis is not repaired (full-3 left it at 2 ns of slew), so the test controls are freed
+# until the constraints are read again after the tree.
+unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 repair_design
 set_placement_padding -global -left 1 -right 1
@@ -164,7 +167,7 @@ foreach root [lsort -unique [dict values $srams]] {
 # An SRAM hangs from a pair of buffers of its own: one at the tap, so that the registers'
 # branch sees a single input pin, and one beside the SRAM for its 25 fF. The tap is the
 # one that brings the SRAM nearest its target. The search starts within 50 um and widens
-# only as far as it must. The wire between the pair is counted at its Elmore delay on M5,
+# only as far as it must, to 150 um, beyond which the Elmore estimate of the wire is too low. The wire between the pair is counted at its Elmore delay on M5,
 # and the buffers' own part is measured after the first round. A late SRAM costs more
 # than an early one, which a delay buffer can mend.
 proc wire_delay {length} {
@@ -174,7 +177,7 @@ proc wire_delay {length} {
 proc choose_tap {root aim x y own} {
   global taps sram_window
   set best ""
-  for {set reach 50} {$reach <= 400} {incr reach 50} {
+  for {set reach 50} {$reach <= 150} {incr reach 50} {
     set best_cost 1e9
     foreach tap $taps {
       lassign $tap tap_root net arrival tap_x tap_y

@@ -121,12 +121,21 @@ foreach chain $chains {
   }
 
   set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] scan_out_gate_$index]
+  set gated [odb::dbNet_create $block scan_out_gated_$index]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $test_mode
-  [$gate findITerm Y] connect $scan_out
+  [$gate findITerm Y] connect $gated
   lassign [[lindex $chain end 0] getLocation] x y
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
+
+  # every switching port is driven by a buffer of its own
+  set port_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$index]
+  [$port_buffer findITerm A] connect $gated
+  [$port_buffer findITerm Y] connect $scan_out
+  set pin_box [[lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0] getBBox]
+  $port_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 2000}]
+  $port_buffer setPlacementStatus PLACED
 
   puts [format "chain %2d: %5d flops, first %s, last %s" $index [llength $chain] \
     [[lindex $chain 0 0] getName] [[lindex $chain end 0] getName]]
