@@ -23,3 +23,4 @@ full-3,697d380,16,global route,-98.4,,4.9,0,,88693,36529,50,full-pass-3.rst
 full-3,697d380,16,detailed route and sign-off extraction,-148.3,,-58.6,0,0,88693,36529,50.5,full-pass-3.rst
 full-4,6576369,16,clock tree,-68.3,,2.8,,,,36500,50,full-pass-4.rst
 full-4,6576369,16,global route,-85.8,,4.9,0,,,,,full-pass-4.rst
+full-4,6576369,16,detailed route and sign-off extraction,-51.0,-2386,-43.5,0,0,87985,36512,50.4,full-pass-4.rst

@@ -15,15 +15,16 @@ over APB. The block is ASAP7, one flat level with 21 SRAM macros, clocked at
 The picture is the placement density of t2e on the 222 x 333 um outline,
 drawn by `make place-report` (flow/scripts/place_report.tcl). Its global-route
 congestion map is doc/images/congestion.png, and doc/images/routed.png is the
-routed layout of full-3.
+routed layout of full-4.
 
-The design is **not signed off**. The RTL is frozen (see below). The third
-full pass (full-3) reached GDS with a clean detailed route and passed every
-layout check of sign-off that reads the database and GDS (placement, macros,
-grid, corners, drc, lvs), but its final netlist could not be read by the
-netlist checks, and it misses setup, hold, port skew and clock slew. The
-fourth (full-4) carries the fixes for the netlist, the test-mode slew and the
-scan-out buffers, and the last RTL change. Every open item stands in
+The design is **not signed off**. The RTL is frozen (see below). The fourth
+full pass (full-4, flow variant `r2`) reached GDS with a clean detailed route,
+and its sign-off run (build/signoff/r2) passed the function, netlist and
+layout checks: bench, coverage, mutants, gate-level simulation, equivalence
+with synthesis and with the RTL, structure, crossings, placement, grid,
+macros, corners, parasitics, power, drc and lvs. It misses setup by 51 ps and
+hold by 16 ps (44 ps in shift), IR drop (4.8% against 2.5%) and slew on 155
+pins, and full-3 missed port skew and clock slew. Every open item stands in
 `signoff/pending`.
 
 ## RTL freeze
@@ -37,21 +38,22 @@ changes to the function go through the ECO flow.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput on the sustained workload | 64 GB/s | 64.0 GB/s | bench `+test=workload`, RTL 6576369 (build/signoff/rtl2) |
+| Throughput on the sustained workload | 64 GB/s | 64.0 GB/s | bench `+test=workload`, RTL 6576369, sign-off of full-4 |
 | Hit latency | 7 cycles | 6 cycles | bench `+test=latency`, same |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass, 99.7% and 99.2%, 29 of 30 and 18 of 20 | whole sign-off run of full-3, RTL 697d380 |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass, 99.7% and 99.2%, 29 of 30 and 18 of 20 | sign-off of full-4 |
+| Gate-level simulation, equivalence, structure, crossings | pass | pass | sign-off of full-4 (structure with the allowances in signoff/pru.toml) |
 | Four-state reset simulation | no unknown control output | pass | `make four-state`, RTL 697d380 |
-| Setup at SS, `func`, extracted | WNS 0 | -148 ps, 397 endpoints | sign-off of full-3 (runs/full-pass-3.rst) |
-| Hold at FF, extracted | 0 | -59 ps, 230 endpoints; output hold -43 ps | same |
-| Port registers from the mean clock | 50 ps at each corner | 186 ps at SS, 294 of 5,338 over | same |
+| Setup at SS, `func`, extracted | WNS 0 | -51 ps, 279 endpoints, TNS -2.4 ns | sign-off of full-4 (runs/full-pass-4.rst) |
+| Hold, extracted | 0 | -15.5 ps in `func`, -43.5 ps in `shift` | same |
+| Port registers from the mean clock | 50 ps at each corner | 186 ps at SS, 294 of 5,338 over | sign-off of full-3 |
 | Clock-pin slew at TT | 60 ps | 146 ps, 2,739 of 19,655 pins over | same |
-| Global-route overflow, router violations | 0, 0 | 0, 0 | full-3 |
-| DRC and LVS of the GDS | clean | pass | sign-off of full-3 |
-| Standard cells | about 50,000 (locked plan 100,000) | 88,693 in the final layout, 79,564 after synthesis | full-3 |
-| Utilization (cells, taps and macros over the core) | 52% at the final outline | 50.5% (36,529 um2 of 72,396) | `make check-final`, full-3 |
+| Static IR drop at the workload's power | 2.5% | 4.78% on VDD, 4.48% on VSS | sign-off of full-4 |
+| Global-route overflow, router violations | 0, 0 | 0, 0 | full-4 |
+| DRC and LVS of the GDS | clean | pass | sign-off of full-4 |
+| Standard cells | about 50,000 (locked plan 100,000) | 87,985 in the final layout, 79,564 after synthesis | full-4 |
+| Utilization (cells, taps and macros over the core) | 52% at the final outline | 50.4% (36,512 um2 of 72,396) | `make check-final`, full-4 |
 | SLVT share of cells | at most 35% | 0% | same |
-| Scan shift through every chain | 17 chains | 17 of 17 on the placed netlists; the final netlist of full-3 could not be compiled | runs/scan-shift.rst |
-| Workload power and IR drop | see the requirements | no result, since the final netlist of full-3 could not be read | |
+| Scan shift through every chain | 17 chains | 17 of 17 (19,641 flops) on the final netlist | `make scan-shift`, full-4 |
 
 ## Layout of the repository
 
@@ -96,33 +98,42 @@ is over the 20 minutes aimed at. `build/` holds every generated file and is not 
 
 ## Open items
 
-- Setup misses by 148 ps on extracted parasitics (full-3). After the ECO
-  round's repair the worst were the second-beat clock-gate enables of
-  ingress 1, whose clock pins sit a gate delay ahead of their registers and
-  whose setup time is 83 ps. In full-4 the RTL change takes two gates off
-  that path, and four `rebuffer` cells left in series by setup repair cost
-  another 80 ps there; the ECO stage should remove such chains before repair.
-- Hold passes in the flow (+4.9 ps on the global-route estimate) but misses
-  by 59 ps on sign-off's parasitics, so hold must be repaired on them in the
-  ECO stage (`make eco_fix` with `ECO_SPEF_SLOW` and `ECO_SPEF_FAST`). The
-  ECO round of full-3 repaired it with 399 buffers and was killed for memory
-  in its detailed route (40 GB), with synthesis and sign-off beside it.
-  Detailed routing must run alone.
-- Clock-pin slew reaches 146 ps at TT against 60, from clock-gate copies
-  whose groups span two clusters of registers (up to 164 um). The split in
-  flow/scripts/icg_clone.tcl should cut at the widest gap, not at multiples
-  of 16.
-- 294 port registers are more than 50 ps from the mean clock. They hang on
-  tree nets that also drive buffers, which the leaf balance leaves alone.
-- The whole sign-off run of full-3 was stopped in its `routing` check for
-  memory, so `routing`, `record`, `levels`, `goals` and `faults` have no
-  result yet. It takes over 75 minutes, most of it in the timing audit.
+- Setup misses by 51 ps on sign-off's parasitics (full-4), all on the
+  enables of the ingress clock-gate copies: the port's valid arrives after
+  450 ps of input delay, the gate's setup time is 83 ps, and four `rebuffer`
+  cells that setup repair left in series on the path cost 80 ps. The ECO
+  stage should remove such chains before it repairs.
+- Hold misses by 15.5 ps in `func` and 43.5 ps in `shift` (scan inputs) on
+  sign-off's parasitics, while the flow read +4.9 ps on its global-route
+  estimate. Hold must be repaired on sign-off's parasitics in the ECO stage
+  (`make eco_fix` with `ECO_SPEF_SLOW` and `ECO_SPEF_FAST`). The ECO round of
+  full-3 did so with 399 buffers and was killed for memory in its detailed
+  route (40 GB) with synthesis and sign-off beside it: detailed routing and
+  the ECO round must run alone.
+- Static IR drop is 4.78% on VDD and 4.48% on VSS against 2.5%, worst at the
+  tag SRAMs in the south-west and north-west corners, fed from the bump grid
+  of signoff/power_sources.toml.
+- Slew exceeds 320 ps on 155 pins: long scan links that the reorder by leaf
+  created (550 ps on SI) and `test_mode` at the clock-gate copies (467 ps at
+  TT).
+- Clock-pin slew reached 146 ps at TT against 60 in full-3, from clock-gate
+  copies whose groups span two clusters of registers (up to 164 um). On
+  full-4's placement a split at the widest gap, tried alone, gives 1,370 gates
+  with group half-perimeters of 21 um median, 47 um at the 99th percentile and
+  82 um at most, against 30, 84 and 179 um now; it is not yet in the flow.
+- 294 port registers were more than 50 ps from the mean clock in full-3. They
+  hang on tree nets that also drive buffers, which the leaf balance leaves
+  alone.
+- A whole sign-off run takes over 75 minutes, most of it in the timing
+  audit. The runs of full-3 and full-4 were stopped before they ended, so
+  `routing` and `record` have no result, and `clocks`, `sdc`, `constrained`
+  and `exceptions` have full-3's.
 - The locked limits plan 100,000 cells while the requirements say about
   50,000. The row `cells_requirement` in `signoff/pending` carries the figure.
 - The scan and four-state simulations need Icarus Verilog 13. CI checks for
   it.
-- Bench mutants that survive (RTL 697d380): a pending-buffer write enable
-  during a replay's read and a reset value of a context-queue flag, both
-  changing no output by reasoning (the prover could not model the RTL), and
-  the condition that loads a miss list's head (pru_mshr.v, line 221), which
-  `make proofs` shows cannot change the design's behaviour (runs/mutant-109.rst).
+- Bench mutants that survive: a pending-buffer write enable during a replay's
+  read and a reset value of a context-queue flag, both changing no output by
+  reasoning (the prover could not model the RTL), and the condition that
+  loads a miss list's head (pru_mshr.v, line 221), which `make proofs` shows
+  cannot change the design's behaviour (runs/mutant-109.rst).
