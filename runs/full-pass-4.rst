@@ -94,6 +94,7 @@ could not run all pass. The scan shift simulation passes on the final netlist
 
     SCAN SHIFT PASS: 17 chains, 19641 flops, 2448 cycles
 
-The timing audit behind ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` had not
-ended when the session's run time was spent, and the run was stopped there, so those four,
-``routing`` and ``record`` have no result for full-4.
+The run was stopped in the timing audit behind ``clocks``, ``sdc``, ``constrained`` and
+``exceptions`` after 50 minutes, so those four, ``routing`` and ``record`` have no result
+in it. An early run on full-4's placement (``--early``, build/signoff/early-r2) passed
+``sdc`` and ``constrained`` with the same constraints.

@@ -42,7 +42,7 @@ changes to the function go through the ECO flow.
 | Hit latency | 7 cycles | 6 cycles | bench `+test=latency`, same |
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass, 99.7% and 99.2%, 29 of 30 and 18 of 20 | sign-off of full-4 |
 | Gate-level simulation, equivalence, structure, crossings | pass | pass | sign-off of full-4 (structure with the allowances in signoff/pru.toml) |
-| Four-state reset simulation | no unknown control output | pass | `make four-state`, RTL 697d380 |
+| Four-state reset simulation | no unknown control output | pass | `make four-state`, RTL 6576369 |
 | Setup at SS, `func`, extracted | WNS 0 | -51 ps, 279 endpoints, TNS -2.4 ns | sign-off of full-4 (runs/full-pass-4.rst) |
 | Hold, extracted | 0 | -15.5 ps in `func`, -43.5 ps in `shift` | same |
 | Port registers from the mean clock | 50 ps at each corner | 186 ps at SS, 294 of 5,338 over | sign-off of full-3 |
