@@ -54,6 +54,6 @@ $(VIEWS)/pru_%.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/4_cts.sdc flow/s
 
 $(VIEWS)/pru.lef $(VIEWS)/pru.v $(VIEWS)/pru.sdc: $(VIEWS)/pru_slow.lib
 
-# the tree stage's own helper scripts
+# scripts that the tree stage sources
 $(FLOW_RESULTS)/4_cts.inputs: flow/scripts/icg_clone.tcl
 $(FLOW_RESULTS)/4_cts.inputs: flow/scripts/clock_balance.tcl flow/scripts/scan_reorder.tcl
