@@ -821,11 +821,17 @@ all                 21                 39.5
 ==================  =====  ==========  ==========
 
 The supply is assumed to come from bumps on a regular pitch of 50 um for each
-rail. Each rail is fed at one point in every 50 um by 50 um square of a grid
-laid from the die's lower-left corner, on the M9 strap of that rail nearest the
-square's centre, which gives 35 points per rail on the 222 um by 333 um
-outline. Squares on the north and east edges are partial, and each point is
-clamped onto a strap inside the die. The
+rail, laid from the die's lower-left corner: VSS bumps at the crossings of the
+50 um grid and VDD bumps at the centres of its squares, so that the rails
+alternate 35 um apart. Each bump is a 16 um square pad over the M9 mesh and
+feeds every M9 strap of its rail that runs under it, at points 2 um apart along
+the strap. A pad that reaches over the die's edge feeds the part of the straps
+inside the die. On the 222 um by 333 um outline this gives 28 VDD bumps (the
+column at x = 225 um has no VDD strap under it) and 35 VSS bumps.
+scripts/power_sources.tcl writes the points from the power grid into
+signoff/power_sources.toml (``make power-sources``). Up to full-4 each rail was
+fed at a single point in every 50 um square, which puts a bump's whole
+current through one point of one strap and read 4.78% of drop (full-4). The
 limit is 2.5% per rail, 17.5 mV of drop on VDD and of rise on VSS. In a chip
 the drop of the chip grid up to the block's pins adds to this.
 

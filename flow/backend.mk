@@ -4,10 +4,18 @@ export PRU_SDC = $(abspath flow/pru.sdc)
 # at 8 threads, so it is given 10 of the 15 cores and not more.
 export ROUTE_THREADS ?= 10
 
-# The final database comes from the filled one, or from an ECO round in its own variant:
-# make final FLOW_VARIANT=eco_timing FINAL_FROM=5_4_eco
+# The final database comes from the filled one, or, in the variant eco, from the timing ECO
+# round on the base layout with sign-off's own parasitics of it (make final FLOW_VARIANT=eco).
+ifeq ($(FLOW_VARIANT),eco)
+FINAL_FROM ?= 5_4_eco
+else
 FINAL_FROM ?= 5_3_fill
-ECO_INPUT ?= $(FLOW_WORK)/results/asap7/pru/base/6_final.odb
+endif
+ECO_FROM ?= base
+ECO_INPUT ?= $(FLOW_WORK)/results/asap7/pru/$(ECO_FROM)/6_final.odb
+ECO_PARASITICS ?= build/signoff/$(ECO_FROM)-parasitics
+ECO_SPEF_SLOW ?= $(ECO_PARASITICS)/parasitics/SS.spef
+ECO_SPEF_FAST ?= $(ECO_PARASITICS)/parasitics/FF.spef
 VIEW_CORNERS = slow fast typical
 VIEWS = $(FLOW_RESULTS)/views
 
@@ -28,16 +36,23 @@ $(eval $(call stage,5_3_fill,5_2_route,fill))
 
 $(FLOW_RESULTS)/4_cts.sdc: $(FLOW_RESULTS)/4_cts.odb
 
-ifneq ($(FLOW_VARIANT),base)
-$(FLOW_WORK)/results/asap7/pru/base/6_final.odb:
-	$(MAKE) FLOW_VARIANT=base final
+ifneq ($(FLOW_VARIANT),$(ECO_FROM))
+$(ECO_INPUT):
+	$(MAKE) FLOW_VARIANT=$(ECO_FROM) final
 endif
 
-$(FLOW_RESULTS)/5_4_eco.inputs: $(ECO_INPUT) flow/scripts/eco_fix.tcl $(FLOW_SETTINGS) content
+# sign-off's extraction of the layout that the ECO round starts from, in its own folder
+$(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) &: $(ECO_INPUT)
+	signoff run signoff/pru.toml -D variant=$(ECO_FROM) --only parasitics --out $(ECO_PARASITICS)
+	test -s $(ECO_SPEF_SLOW) && test -s $(ECO_SPEF_FAST)
+
+$(FLOW_RESULTS)/5_4_eco.inputs: $(ECO_INPUT) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) flow/scripts/eco_fix.tcl \
+		$(FLOW_SETTINGS) content
 	$(hashes)
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_4_eco.inputs
-	$(ORFS) run RUN_SCRIPT=flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT=$(abspath $(ECO_INPUT))
+	$(ORFS) run RUN_SCRIPT=flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT=$(abspath $(ECO_INPUT)) \
+		ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST))
 
 # The GUI draws the pictures off screen.
 $(FLOW_RESULTS)/6_final.inputs: $(FLOW_RESULTS)/$(FINAL_FROM).odb flow/scripts/final.tcl content

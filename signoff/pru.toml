@@ -2,12 +2,15 @@ include = ["signoff/pru.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
-# a trial layout is judged with -D variant=NAME
+# The signed layout is the variant eco, the base layout after its timing ECO round, whose
+# netlist comes from the base variant's synthesis. A trial layout is judged with
+# -D variant=NAME, and -D synth_variant=NAME where it has a synthesis of its own.
 [vars]
-variant = "base"
+variant = "eco"
+synth_variant = "base"
 
 [files]
-synth = "build/flow/results/asap7/pru/$variant/1_2_yosys.v"
+synth = "build/flow/results/asap7/pru/$synth_variant/1_2_yosys.v"
 odb = "build/flow/results/asap7/pru/$variant/6_final.odb"
 gds = "build/flow/results/asap7/pru/$variant/6_final.gds"
 

@@ -354,7 +354,14 @@ estimate_parasitics -placement
 # second pass clears. The platform bars the hold buffers (HB*xp67) with its other narrow
 # cells, and they are freed here, since one of them holds as much as three plain buffers.
 estimate_parasitics -placement
-repair_design
+# The test controls are freed for repair_design here too: full-4 reached sign-off with
+# test_mode at 467 ps of slew on the gate copies' SE pins, which the constraints hold at a
+# constant, and with scan links up to 550 ps after the reorder. A 20% slew margin leaves room
+# for the difference between this estimate and extraction.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_last_gasp -repair_tns 50 \
   -max_passes 20
 unset_dont_use [get_lib_cells */HB*xp67*]

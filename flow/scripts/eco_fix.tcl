@@ -65,14 +65,68 @@ if {!$spef} {
 }
 report_worst_slack -max
 report_worst_slack -min
-repair_design
+# test controls freed for repair_design, as in the tree stage
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# Setup repair strings rebuffer cells in series, and full-4 kept four of them (80 ps) on its
+# worst path, from ing1_valid to the ingress gate enables. Every rebuffer cell that drives
+# another one, or is driven by one, is removed before repair, which may buffer those nets
+# again as it needs. remove_buffers with no argument strips every buffer, so the list is
+# never empty when it is called.
+proc rebuffer_chains {} {
+  set block [ord::get_db_block]
+  set chained {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match rebuffer* $name]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach other [$net getITerms] {
+        set neighbour [[$other getInst] getName]
+        if {$neighbour ne $name && [string match rebuffer* $neighbour]} {
+          dict set chained $name 1
+          dict set chained $neighbour 1
+        }
+      }
+    }
+  }
+  return [dict keys $chained]
+}
+set chained [rebuffer_chains]
+puts "rebuffer cells in series: [llength $chained]"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+}
+report_worst_slack -max
+
 # as after the tree, without buffer removal, which stalled with both corners loaded
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -max_passes 20
 # hold buffers freed as in the tree stage
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin 5
 repair_timing -hold -hold_margin 5
+
+# scan shift, with the test controls and scan inputs free, as in the global-route stage
+unset_case_analysis [get_ports {test_mode scan_en}]
+unset_case_analysis [get_ports scan_in*]
+set core_scan_in {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+}
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports $core_scan_in]
+set_input_delay {*}[at_mean_arrival pclk] -min 0 [get_ports {scan_in[16]}]
+report_worst_slack -min
+repair_timing -hold -hold_margin 5
+report_worst_slack -min
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+set_case_analysis 0 [get_ports scan_in*]
 set_dont_use [get_lib_cells */HB*xp67*]
+report_worst_slack -max
+report_worst_slack -min
 
 # Only new and resized cells may move in legalization, so every other cell is locked
 # around it and given back its status after.

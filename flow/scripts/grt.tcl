@@ -39,11 +39,36 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
-repair_design
-# hold buffers freed as in the tree stage
+# test controls freed for repair_design, with a slew margin, as in the tree stage
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# Hold buffers are freed as in the tree stage. Full-4 read +4.9 ps of hold here and -15.5 ps
+# on sign-off's extracted parasitics, so the margin is 25 ps.
+set hold_margin 25
 unset_dont_use [get_lib_cells */HB*xp67*]
-repair_timing -hold -hold_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Scan shift. The functional constraints hold the test controls and the scan inputs, so the
+# paths from the scan inputs and along the chains are repaired here with them free, as the
+# shift mode of sign-off times them (full-4 missed hold there by 43.5 ps, from scan_in[8] to
+# its chain's first flop). The inputs get the shift mode's minimum delay. A clock gate whose
+# SE is held at 1 passes no clock in OpenSTA, so test_mode stays free rather than high.
+unset_case_analysis [get_ports {test_mode scan_en}]
+unset_case_analysis [get_ports scan_in*]
+set core_scan_in {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+}
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports $core_scan_in]
+set_input_delay {*}[at_mean_arrival pclk] -min 0 [get_ports {scan_in[16]}]
+report_worst_slack -min
+repair_timing -hold -hold_margin $hold_margin
+report_worst_slack -min
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+set_case_analysis 0 [get_ports scan_in*]
 set_dont_use [get_lib_cells */HB*xp67*]
 set_placement_padding -global -left 1 -right 1
 detailed_placement

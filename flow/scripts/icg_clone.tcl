@@ -15,10 +15,16 @@
 set icg_group 16
 set icg_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 
-# pins in groups of at most $size, split at the median across the longer side of their
-# bounding box; each element is {iterm x y}
+# Pins in groups of at most $size, each element {iterm x y}. A group is cut across the longer
+# side of its bounding box: at the widest gap between neighbouring pins where that gap is
+# 10 um or more, else at the median (rounded to a multiple of the group size). Cut at the
+# median alone (full-3), groups that held the edges of two register clusters spanned up to
+# 164 um, which gave clock-pin slews up to 146 ps at TT against the 60 ps limit. A group of
+# $size or fewer is cut only at such a gap, and only while it spans over 40 um.
+set ::icg_gap [ord::microns_to_dbu 10.0]
+set ::icg_span [ord::microns_to_dbu 40.0]
 proc icg_split {pins size} {
-  if {[llength $pins] <= $size} {
+  if {[llength $pins] <= 1} {
     return [list $pins]
   }
   set xs {}
@@ -29,16 +35,34 @@ proc icg_split {pins size} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] <= $size && $width + $height <= $::icg_span} {
+    return [list $pins]
+  }
   set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $index $pins]
-  # halves whose sizes stay multiples of the group where they can
-  set groups [expr {([llength $pins] + $size - 1) / $size}]
-  set half [expr {($groups / 2) * $size}]
-  if {$half == 0 || $half >= [llength $pins]} {
-    set half [expr {[llength $pins] / 2}]
+  # the widest gap
+  set cut 0
+  set widest 0
+  for {set k 1} {$k < [llength $sorted]} {incr k} {
+    set gap [expr {[lindex $sorted $k $index] - [lindex $sorted [expr {$k - 1}] $index]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $k
+    }
   }
-  return [concat [icg_split [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [icg_split [lrange $sorted $half end] $size]]
+  if {$widest < $::icg_gap} {
+    if {[llength $pins] <= $size} {
+      return [list $pins]
+    }
+    # halves whose sizes stay multiples of the group where they can
+    set groups [expr {([llength $pins] + $size - 1) / $size}]
+    set cut [expr {($groups / 2) * $size}]
+    if {$cut == 0 || $cut >= [llength $pins]} {
+      set cut [expr {[llength $pins] / 2}]
+    }
+  }
+  return [concat [icg_split [lrange $sorted 0 [expr {$cut - 1}]] $size] \
+    [icg_split [lrange $sorted $cut end] $size]]
 }
 
 proc icg_centre {pins} {
