@@ -108,6 +108,34 @@ dict for {name net} [balance_tree] {
 }
 puts "clock leaves brought to their registers: $leaves_moved"
 
+# Registers on a tree net that also drives buffers or gates were left out of the balance, and
+# in full-3 294 port registers on such nets came over 50 ps from the mean clock. Each such
+# net's registers are moved behind a leaf buffer of their own at their centre, which makes
+# them a unit like any other leaf.
+set leaves_split 0
+dict for {name net} [balance_tree] {
+  set inst [$block findInst $name]
+  if {![is_clock_buffer $inst]} continue
+  set sinks [register_sinks $net]
+  if {![llength $sinks] || ![llength [other_sinks $net]]} continue
+  set xs {}
+  set ys {}
+  set pins {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    lappend xs $sink_x
+    lappend ys $sink_y
+    lappend pins [sta_pin $iterm]
+  }
+  set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
+    -location [list [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]] \
+    -buffer_name leaf_split_$leaves_split -net_name leaf_split_net_$leaves_split
+  incr leaves_split
+}
+puts "registers on mixed tree nets moved behind a leaf of their own: $leaves_split nets"
+
 # the balanced units: leaf buffers by their own registers, clock gates by all below them
 proc balance_units {} {
   set block [ord::get_db_block]

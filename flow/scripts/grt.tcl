@@ -45,8 +45,9 @@ repair_design -slew_margin 20
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # Hold buffers are freed as in the tree stage. Full-4 read +4.9 ps of hold here and -15.5 ps
-# on sign-off's extracted parasitics, so the margin is 25 ps.
-set hold_margin 25
+# on sign-off's extracted parasitics. A margin of 25 ps put 16,778 endpoints up for repair in
+# full-5, so the margin is 10 ps, and the ECO round on sign-off's parasitics repairs the rest.
+set hold_margin 10
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -hold -hold_margin $hold_margin
