@@ -122,6 +122,10 @@ set_input_delay {*}[at_mean_arrival pclk] -min 0 [get_ports {scan_in[16]}]
 report_worst_slack -min
 repair_timing -hold -hold_margin 5
 report_worst_slack -min
+# Hold buffers are weak cells, and on long scan links they left slews up to 788 ps at global
+# route in full-5, so the design is repaired once more while the test controls are free.
+repair_design -slew_margin 10
+report_worst_slack -min
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set_case_analysis 0 [get_ports scan_in*]
 set_dont_use [get_lib_cells */HB*xp67*]
