@@ -675,7 +675,13 @@ entry. ``test_mode`` drives the gates' test enable, so every gate is open in
 Synthesis gives one gate to each enable, and 50 of the 178 gates drive 128 to
 564 registers. Ahead of the tree the flow copies every gate so that each copy
 drives one compact group of at most 16 registers, and makes every gate an
-``ICGx4_ASAP7_75t_R``. The copies share their gate's clock, enable and test
+``ICGx4_ASAP7_75t_R``. A group is cut across the longer side of its bounding
+box at the widest gap between neighbouring registers where that gap is 10 um or
+more, else at the median, and a group of 16 or fewer is still cut at such a gap
+while it spans over 40 um. On the placement of full-5 this gives 1,037 gates
+whose groups span 29 um (half-perimeter) at the median, 72 um at the 99th
+percentile and 81 um at most; cut at the median alone, groups that held the
+edges of two register clusters spanned up to 164 um (full-3). The copies share their gate's clock, enable and test
 enable, so the function is unchanged. Only the clock ports' nets get a tree,
 so each gate drives its registers directly and its clock pin is only the
 gate's own delay ahead of them. The enables of the first-beat and second-beat
@@ -689,7 +695,9 @@ is moved to the centre of its registers with a buffer left in its old place,
 and every leaf and every gate is held to within 12 ps of the median register
 arrival at FF. An early one gets delay buffers ahead of it. A late one is hung
 from an earlier net of the tree through a buffer of its own, at most two such
-taps to a net.
+taps to a net. Registers on a tree net that also drives buffers or gates are
+first moved behind a leaf buffer of their own at their centre, so that they
+are balanced like any other leaf (61 nets in full-5).
 
 The SRAM clock pins are placed on the tree about 40 ps ahead of the registers
 that drive them at the FF corner, where hold binds (about 70 ps at SS). The
@@ -834,6 +842,23 @@ fed at a single point in every 50 um square, which puts a bump's whole
 current through one point of one strap and read 4.78% of drop (full-4). The
 limit is 2.5% per rail, 17.5 mV of drop on VDD and of rise on VSS. In a chip
 the drop of the chip grid up to the block's pins adds to this.
+
+
+Timing closure
+--------------
+
+The flow repairs timing with the slow and fast corners loaded together, on
+estimated parasitics: setup and hold after the tree, and hold again after
+global routing with a 10 ps margin. At global routing hold is also repaired
+with the test controls and scan inputs free and the scan inputs at the shift
+mode's minimum delay, since the functional constraints hold them and sign-off
+times the chains in ``shift``. The signed layout is the variant ``eco``: the
+routed base layout after one ECO round on sign-off's own extraction of it
+(``make final FLOW_VARIANT=eco``, which runs ``signoff --only parasitics`` on
+the base layout first). The round removes ``rebuffer`` cells that setup repair
+left in series, repairs setup, then hold in function and in shift, then slew
+with the test controls free, legalizes only the new and resized cells, and
+routes again the nets whose pins changed.
 
 
 Budgets
