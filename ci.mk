@@ -33,10 +33,10 @@ scan-shift-tests: $(FLOW_RESULTS)/6_final.odb
 	bash tests/scan_damage/run.sh $(FLOW_RESULTS)/6_final.v
 
 # Everything from a clean checkout to GDS, then the whole sign-off and the project's own
-# checks. The signed layout is the variant eco: the base layout after one timing ECO round
-# on sign-off's own parasitics of it. Each check runs even when one before it fails, and the
-# target fails if any did.
-SIGNED = eco
+# checks. SIGNED=eco signs the base layout after its timing ECO round on sign-off's own
+# parasitics of it instead. Each check runs even when one before it fails, and the target
+# fails if any did.
+SIGNED = base
 signoff:
 	$(MAKE) FLOW_VARIANT=base final
 	$(MAKE) FLOW_VARIANT=$(SIGNED) final

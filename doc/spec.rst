@@ -852,10 +852,10 @@ estimated parasitics: setup and hold after the tree, and hold again after
 global routing with a 10 ps margin. At global routing hold is also repaired
 with the test controls and scan inputs free and the scan inputs at the shift
 mode's minimum delay, since the functional constraints hold them and sign-off
-times the chains in ``shift``. The signed layout is the variant ``eco``: the
-routed base layout after one ECO round on sign-off's own extraction of it
-(``make final FLOW_VARIANT=eco``, which runs ``signoff --only parasitics`` on
-the base layout first). The round removes ``rebuffer`` cells that setup repair
+times the chains in ``shift``. The variant ``eco`` is the routed base layout
+after one ECO round on sign-off's own extraction of it (``make final
+FLOW_VARIANT=eco``, which runs ``signoff --only parasitics`` on the base layout
+first; ``make signoff SIGNED=eco`` signs it). The round removes ``rebuffer`` cells that setup repair
 left in series, repairs setup, then hold in function and in shift, then slew
 with the test controls free, legalizes only the new and resized cells, and
 routes again the nets whose pins changed.

@@ -2,11 +2,12 @@ include = ["signoff/pru.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
-# The signed layout is the variant eco, the base layout after its timing ECO round, whose
-# netlist comes from the base variant's synthesis. A trial layout is judged with
-# -D variant=NAME, and -D synth_variant=NAME where it has a synthesis of its own.
+# The signed layout is the variant base. The variant eco, the base layout after a timing ECO
+# round on sign-off's parasitics of it, is judged with -D variant=eco; its netlist comes from
+# the base variant's synthesis. A trial layout with a synthesis of its own is judged with
+# -D variant=NAME -D synth_variant=NAME.
 [vars]
-variant = "eco"
+variant = "base"
 synth_variant = "base"
 
 [files]
