@@ -72,9 +72,9 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # Setup repair strings rebuffer cells in series, and full-4 kept four of them (80 ps) on its
 # worst path, from ing1_valid to the ingress gate enables. Every rebuffer cell that drives
-# another one, or is driven by one, is removed before repair, which may buffer those nets
-# again as it needs. remove_buffers with no argument strips every buffer, so the list is
-# never empty when it is called.
+# another one, or is driven by one, is meant to be removed before repair, which may buffer
+# those nets again as it needs. remove_buffers with no argument strips every buffer, so the
+# list must never be empty when it is called.
 proc rebuffer_chains {} {
   set block [ord::get_db_block]
   set chained {}
@@ -96,12 +96,11 @@ proc rebuffer_chains {} {
   }
   return [dict keys $chained]
 }
+# The removal is left out for now: in full-5's round, remove_buffers on the 12 chained cells
+# stopped the incremental global route with GRT-0703 (no segment at the pin), since the merged
+# nets keep guides that do not reach their new pins. The chains are only counted.
 set chained [rebuffer_chains]
-puts "rebuffer cells in series: [llength $chained]"
-if {[llength $chained]} {
-  remove_buffers {*}$chained
-}
-report_worst_slack -max
+puts "rebuffer cells in series (counted, not removed): [llength $chained]"
 
 # as after the tree, without buffer removal, which stalled with both corners loaded
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -max_passes 20

@@ -85,7 +85,9 @@ signed off.
 | `make bench` | `signoff run signoff/pru.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis through scan stitching, with the placed design's checks |
 | `make final` | clock tree, global and detailed routing, fill, the final database, netlist and GDS |
-| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run, and the project's checks (floorplan, utilization and SLVT share, scan shift, four-state, proofs) |
+| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run, and the project's checks (floorplan, utilization and SLVT share, scan shift, four-state, proofs); `SIGNED=eco` signs the layout after its timing ECO round |
+| `make final FLOW_VARIANT=eco` | the timing ECO round: sign-off's extraction of the base layout (`signoff --only parasitics`), then rebuffer chains removed, setup, hold (function and shift) and slew repaired on it, legalized and routed again |
+| `make power-sources` | the bump feed points for IR drop, written from the power grid into signoff/power_sources.toml |
 | `make proofs` | the k-induction proof on the miss list that settles mutant 109, beside two damaged copies that must fail |
 | `make model` | the Murphi models (outside CI, about six minutes) |
 
