@@ -24,3 +24,6 @@ full-3,697d380,16,detailed route and sign-off extraction,-148.3,,-58.6,0,0,88693
 full-4,6576369,16,clock tree,-68.3,,2.8,,,,36500,50,full-pass-4.rst
 full-4,6576369,16,global route,-85.8,,4.9,0,,,,,full-pass-4.rst
 full-4,6576369,16,detailed route and sign-off extraction,-51.0,-2386,-43.5,0,0,87985,36512,50.4,full-pass-4.rst
+full-5,6576369,16,clock tree,-10.6,-79,2.2,,,,36560,51,full-pass-5.rst
+full-5,6576369,16,global route,-46.3,-7550,8.5,0,,88724,36618,51,full-pass-5.rst
+full-5,6576369,16,detailed route and sign-off extraction,-51.7,-1475,-2.5,0,0,88724,36618,50.6,full-pass-5.rst
