@@ -141,3 +141,8 @@ again (build/flow/logs/asap7/pru/eco/5_4_eco.log)::
 Its detailed route reached 36 GB at 6 threads beside the sign-off run and was killed by
 the kernel for memory (``oom_score_adj`` 1000 was set on it so that the sign-off run was
 kept). The ECO layout therefore has no routed database and no sign-off result.
+
+The removal of the chains was then moved ahead of the incremental route, with the wires
+and guides of the nets that remain cleared. A probe of that order on full-5's final
+database (remove the 12 cells, clear six nets, ``global_route -start_incremental`` and
+``-end_incremental``) passed without error; it has not been through a detailed route.

@@ -59,22 +59,15 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [connections $inst]]
 }
 
-global_route -start_incremental
-if {!$spef} {
-  estimate_parasitics -global_routing
-}
-report_worst_slack -max
-report_worst_slack -min
-# test controls freed for repair_design, as in the tree stage
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin 10
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-
 # Setup repair strings rebuffer cells in series, and full-4 kept four of them (80 ps) on its
 # worst path, from ing1_valid to the ingress gate enables. Every rebuffer cell that drives
-# another one, or is driven by one, is meant to be removed before repair, which may buffer
-# those nets again as it needs. remove_buffers with no argument strips every buffer, so the
-# list must never be empty when it is called.
+# another one, or is driven by one, is removed before repair, which may buffer those nets
+# again as it needs. remove_buffers with no argument strips every buffer, so the list is
+# never empty when it is called. Inside the incremental global route the removal stopped
+# it with GRT-0703 (full-5: the merged nets kept guides that did not reach their new pins),
+# so it comes first here, and the wires and guides of the nets that remain are cleared.
+# On full-5's layout the incremental route then started and ended without error; this has
+# not yet been through a detailed route.
 proc rebuffer_chains {} {
   set block [ord::get_db_block]
   set chained {}
@@ -96,11 +89,40 @@ proc rebuffer_chains {} {
   }
   return [dict keys $chained]
 }
-# The removal is left out for now: in full-5's round, remove_buffers on the 12 chained cells
-# stopped the incremental global route with GRT-0703 (no segment at the pin), since the merged
-# nets keep guides that do not reach their new pins. The chains are only counted.
 set chained [rebuffer_chains]
-puts "rebuffer cells in series (counted, not removed): [llength $chained]"
+puts "rebuffer cells in series: [llength $chained]"
+if {[llength $chained]} {
+  set around {}
+  foreach name $chained {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set around [$net getName] 1
+      }
+    }
+  }
+  remove_buffers {*}$chained
+  foreach name [dict keys $around] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+  }
+}
+
+global_route -start_incremental
+if {!$spef} {
+  estimate_parasitics -global_routing
+}
+report_worst_slack -max
+report_worst_slack -min
+# test controls freed for repair_design, as in the tree stage
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
 
 # as after the tree, without buffer removal, which stalled with both corners loaded
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -max_passes 20
