@@ -113,6 +113,35 @@ build/signoff/pru/timing/func/SS/setup.rpt, clock buffers left out)::
                     0.0434    0.0016    1.3339 ^ u_egress.w_data[379]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
                                        -0.0517   slack (VIOLATED)
 
+The rest of the run, which ended after 3 h 16 min (``SIGNOFF FAIL pru (not signed off): 23
+passed; failed: routing, record; open: ir, slack, clocks, electrical``)::
+
+    fail port_skew/func/SS/clk: 0.073102 ns (at most 0.05), u_egress.b_id[3]$_DFF_P_/CLK at 0.4317, mean 0.3586; 7 of 5338 port registers over
+    fail slew/func/TT: 86.479 ps (at most 60), u_pending.g_bank[0].g_entry[35].value[8]$_DFF_P_/CLK; 1644 of 19655 pins over
+    fail port_skew/func/TT/clk: 0.061419 ns (at most 0.05), u_egress.b_id[3]$_DFF_P_/CLK at 0.3354, mean 0.2739; 3 of 5338 port registers over
+    fail port_skew/func/FF/clk: 0.054828 ns (at most 0.05), u_egress.b_id[3]$_DFF_P_/CLK at 0.2817, mean 0.2269; 2 of 5338 port registers over
+    fail slew/shift/TT: 86.479 ps (at most 60), u_pending.g_bank[0].g_entry[35].value[8]$_DFF_P_/CLK; 1644 of 19655 pins over
+    fail drop/VDD: 3.3303 % (at most 2.5), 23.3 mV at u_tag_b1_w2.u_macro (53.34, 21.912)
+    fail drop/VSS: 3.0883 % (at most 2.5), 21.6 mV at clkbuf_7_37__f_clk (175.446, 82.62)
+    fail pending/*: nothing fails under the pending row pru:routing: remove the row
+    fail pending/*: nothing fails under the pending row pru:record: remove the row
+
+``sdc``, ``constrained``, ``exceptions``, ``macros`` and ``goals`` passed. ``routing``
+passed all six of its own items (0 router violations, 0 opens in 91,733 signal nets, 0
+shorts, nothing outside the die or above M7 and M9), and ``record`` wrote runs/signoff.csv
+(``--record``); both failed only on their pending rows, from runs that had not reached them,
+which are now removed. ``levels``, ``faults``, ``frozen``, ``rebuilt`` and ``antenna`` had
+nothing to judge. Main figures of the run: power 143.8 mW at the workload (macros 99.0,
+clock 21.9, leakage 2.8), IR drop 3.33%, wire length 1,257,285 um with 1,132,799 vias,
+line coverage 99.7%, branch coverage 99.2%, mutants 96.7% (control 90%), 79,699 cells
+after synthesis, throughput 64.0 GB/s, hit latency 6 cycles.
+
+Against full-3, clock-pin slew at TT fell from 146 to 86.5 ps (2,739 to 1,644 pins over
+60 ps) and port registers from 186 to 73 ps off the mean (294 to 7 over 50 ps). Against
+full-4, IR drop fell from 4.78% to 3.33% on VDD with the bumps as pads; the worst points
+are the supply pins of the tag SRAMs at the west end of both edges, so the rest of the drop
+lies in the path from the mesh to those macros.
+
 The scan shift simulation passes on the final netlist (``make scan-shift``)::
 
     SCAN SHIFT PASS: 17 chains, 19641 flops, 2448 cycles

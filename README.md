@@ -15,17 +15,26 @@ over APB. The block is ASAP7, one flat level with 21 SRAM macros, clocked at
 The picture is the placement density of t2e on the 222 x 333 um outline,
 drawn by `make place-report` (flow/scripts/place_report.tcl). Its global-route
 congestion map is doc/images/congestion.png, and doc/images/routed.png is the
-routed layout of full-4.
+routed layout of full-5, drawn by `make final` (flow/scripts/final.tcl).
 
-The design is **not signed off**. The RTL is frozen (see below). The fourth
-full pass (full-4, flow variant `r2`) reached GDS with a clean detailed route,
-and its sign-off run (build/signoff/r2) passed the function, netlist and
-layout checks: bench, coverage, mutants, gate-level simulation, equivalence
-with synthesis and with the RTL, structure, crossings, placement, grid,
-macros, corners, parasitics, power, drc and lvs. It misses setup by 51 ps and
-hold by 16 ps (44 ps in shift), IR drop (4.8% against 2.5%) and slew on 155
-pins, and full-3 missed port skew and clock slew. Every open item stands in
-`signoff/pending`.
+The design is **not signed off**. The RTL is frozen (see below). The fifth
+full pass (full-5, flow variant `base`, runs/full-pass-5.rst) was built on a
+new machine from an empty build folder by `make final` and
+`make signoff SIGNOFF='signoff run signoff/pru.toml --record'`, and reached
+GDS with a clean detailed route. Its sign-off run (build/signoff/pru) passed
+lock, size, structure, design, bench, coverage, mutants, equivalence,
+gate-level simulation, crossings, rtl, placement, lvs, grid, drc, corners,
+parasitics and power. It misses setup by 51.7 ps at SS (167 endpoints), hold
+by 2.5 ps (one endpoint in each mode) and slew on 49 pins (scan links).
+It also misses static IR drop (3.33% on VDD, 3.09% on VSS, against 2.5%),
+clock-pin slew at TT (86.5 ps against 60 on 1,644 pins) and port-register
+skew (73 ps against 50 on 7 registers). Sdc, constrained, exceptions,
+macros and goals pass. Routing (0 router violations, no opens or shorts) and
+record (runs/signoff.csv, written by this run's `--record`) passed every item
+of their own but failed as checks, because their pending rows, from runs that
+had never reached them, were still listed; so the run's verdict was SIGNOFF
+FAIL rather than OPEN. The rows are now removed. The whole run took
+3 h 16 min. Every open item stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -38,22 +47,23 @@ changes to the function go through the ECO flow.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput on the sustained workload | 64 GB/s | 64.0 GB/s | bench `+test=workload`, RTL 6576369, sign-off of full-4 |
+| Throughput on the sustained workload | 64 GB/s | 64.0 GB/s | bench `+test=workload`, RTL 6576369, sign-off of full-5 |
 | Hit latency | 7 cycles | 6 cycles | bench `+test=latency`, same |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass, 99.7% and 99.2%, 29 of 30 and 18 of 20 | sign-off of full-4 |
-| Gate-level simulation, equivalence, structure, crossings | pass | pass | sign-off of full-4 (structure with the allowances in signoff/pru.toml) |
-| Four-state reset simulation | no unknown control output | pass | `make four-state`, RTL 6576369 |
-| Setup at SS, `func`, extracted | WNS 0 | -51 ps, 279 endpoints, TNS -2.4 ns | sign-off of full-4 (runs/full-pass-4.rst) |
-| Hold, extracted | 0 | -15.5 ps in `func`, -43.5 ps in `shift` | same |
-| Port registers from the mean clock | 50 ps at each corner | 186 ps at SS, 294 of 5,338 over | sign-off of full-3 |
-| Clock-pin slew at TT | 60 ps | 146 ps, 2,739 of 19,655 pins over | same |
-| Static IR drop at the workload's power | 2.5% | 4.78% on VDD, 4.48% on VSS | sign-off of full-4 |
-| Global-route overflow, router violations | 0, 0 | 0, 0 | full-4 |
-| DRC and LVS of the GDS | clean | pass | sign-off of full-4 |
-| Standard cells | about 50,000 (locked plan 100,000) | 87,985 in the final layout, 79,564 after synthesis | full-4 |
-| Utilization (cells, taps and macros over the core) | 52% at the final outline | 50.4% (36,512 um2 of 72,396) | `make check-final`, full-4 |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass: 99.7% lines, 99.2% branches, 96.7% of mutants and 90% of control mutants | sign-off of full-5 |
+| Gate-level simulation, equivalence, structure, crossings, rtl | pass | pass | sign-off of full-5 (structure with the allowances in signoff/pru.toml) |
+| Four-state reset simulation | no unknown control output | pass (2,874 samples) | `make four-state`, RTL 6576369 |
+| Setup at SS, `func`, extracted | WNS 0 | -51.7 ps, 167 endpoints, TNS -1.48 ns | sign-off of full-5 |
+| Hold, extracted | 0 | -2.5 ps at SS and -0.2 ps at FF, one endpoint each, in both modes | same |
+| Slew | 320 ps | 49 pins over at SS in `func`, worst 713 ps on a scan link | same |
+| Port registers from the mean clock | 50 ps at each corner | 73 ps at SS (7 of 5,338 over), 61 ps at TT, 55 ps at FF | sign-off of full-5 |
+| Clock-pin slew at TT | 60 ps | 86.5 ps, 1,644 of 19,655 pins over | sign-off of full-5 |
+| Static IR drop at the workload's power | 2.5% | 3.33% on VDD, 3.09% on VSS, at 144 mW | sign-off of full-5 |
+| Global-route overflow, router violations | 0, 0 | 0, 0 | full-5 |
+| DRC and LVS of the GDS | clean | pass | sign-off of full-5 |
+| Standard cells | about 50,000 (locked plan 100,000) | 88,724 in the final layout | full-5 |
+| Utilization (cells, taps and macros over the core) | 52% at the final outline | 50.6% (36,618 um2 of 72,396) | `make check-final`, full-5 |
 | SLVT share of cells | at most 35% | 0% | same |
-| Scan shift through every chain | 17 chains | 17 of 17 (19,641 flops) on the final netlist | `make scan-shift`, full-4 |
+| Scan shift through every chain | 17 chains | 17 of 17 (19,641 flops, 2,448 cycles) on the final netlist | `make scan-shift`, full-5 |
 
 ## Layout of the repository
 
@@ -94,42 +104,51 @@ signed off.
 Stages are rebuilt when the content of their inputs changes, and every stage
 saves its database. `THREADS` sets the flow's thread count (8 by default) and
 `ROUTE_THREADS` that of detailed routing (10);
-results repeat exactly only at a fixed count. CI took 35 minutes on a clean
-clone at the last landing, most of it in timing-driven global placement, so it
-is over the 20 minutes aimed at. `build/` holds every generated file and is not committed.
+results repeat exactly only at a fixed count. CI took 37 minutes (2,198 s) on
+a clean clone at the last landing, most of it in timing-driven global
+placement, so it is over the 20 minutes aimed at. `build/` holds every generated file and is not committed.
 
 ## Open items
 
-- Setup misses by 51 ps on sign-off's parasitics (full-4), all on the
-  enables of the ingress clock-gate copies: the port's valid arrives after
-  450 ps of input delay, the gate's setup time is 83 ps, and four `rebuffer`
-  cells that setup repair left in series on the path cost 80 ps. The ECO
-  stage should remove such chains before it repairs.
-- Hold misses by 15.5 ps in `func` and 43.5 ps in `shift` (scan inputs) on
-  sign-off's parasitics, while the flow read +4.9 ps on its global-route
-  estimate. Hold must be repaired on sign-off's parasitics in the ECO stage
-  (`make eco_fix` with `ECO_SPEF_SLOW` and `ECO_SPEF_FAST`). The ECO round of
-  full-3 did so with 399 buffers and was killed for memory in its detailed
-  route (40 GB) with synthesis and sign-off beside it: detailed routing and
-  the ECO round must run alone.
-- Static IR drop is 4.78% on VDD and 4.48% on VSS against 2.5%, worst at the
-  tag SRAMs in the south-west and north-west corners, fed from the bump grid
-  of signoff/power_sources.toml.
-- Slew exceeds 320 ps on 155 pins: long scan links that the reorder by leaf
-  created (550 ps on SI) and `test_mode` at the clock-gate copies (467 ps at
-  TT).
-- Clock-pin slew reached 146 ps at TT against 60 in full-3, from clock-gate
-  copies whose groups span two clusters of registers (up to 164 um). On
-  full-4's placement a split at the widest gap, tried alone, gives 1,370 gates
-  with group half-perimeters of 21 um median, 47 um at the 99th percentile and
-  82 um at most, against 30, 84 and 179 um now; it is not yet in the flow.
-- 294 port registers were more than 50 ps from the mean clock in full-3. They
-  hang on tree nets that also drive buffers, which the leaf balance leaves
-  alone.
-- A whole sign-off run takes over 75 minutes, most of it in the timing
-  audit. The runs of full-3 and full-4 were stopped before they ended, so
-  `routing` and `record` have no result, and `clocks`, `sdc`, `constrained`
-  and `exceptions` have full-3's.
+- Setup misses by 51.7 ps at SS on sign-off's parasitics (full-5, 167
+  endpoints, TNS -1.48 ns). The worst path runs from the egress queue head
+  through the W data select (about ten cells and five repair buffers) to
+  `u_egress.w_data[379]`, whose gate copy clocks it 36 ps before its launching
+  register. The flow read -46.3 ps at global route.
+- The timing ECO round (`make final FLOW_VARIANT=eco`) repaired the base
+  layout on sign-off's own parasitics from -51.7 to +0.3 ps of setup and from
+  -7.9 to +5.4 ps of hold in its own timing (44 cells added, 255 changed, 717
+  nets to route again), but its detailed route was killed for memory: it was
+  started beside the sign-off run and reached 36 GB at 6 threads. It must run
+  alone, and its layout has no sign-off result yet. Its removal of `rebuffer`
+  chains (12 cells in full-5) stopped the incremental global route with
+  GRT-0703 inside the route; it now comes ahead of the incremental route with
+  the remaining nets' wires and guides cleared, which a probe on full-5's
+  layout took through the incremental route without error, but not yet
+  through a detailed route.
+- Hold misses by 2.5 ps at SS (`ing1_data[12]`, a port input) and 0.2 ps at
+  FF (a scan link), one endpoint each, in both modes. full-4 missed by 15.5 ps
+  in `func` and 43.5 ps in `shift`; the shift-mode hold repair at global route
+  mended the scan inputs.
+- Slew exceeds 320 ps on 49 pins at SS: scan links (713 ps on
+  `u_rsp1.out_tag[13]` SI), since the hold buffers on scan links go in after
+  the slew repair at global route. The ECO round repairs slew after hold.
+- Static IR drop on VDD is 3.33% (23.3 mV) against 2.5% at the workload's
+  power (144 mW), down from 4.78% with the bumps modelled as 16 um pads over
+  the straps. VSS rises by 3.09% (21.6 mV) near a clock buffer at 175 um, 83 um. The worst points are the supply pins of the tag SRAMs
+  of both banks at the west end of the north and south edges (53.3 um, 21.9
+  um and 309.6 um), so the drop is in the path from the mesh to those
+  macros, which the macro grid's via stacks reach.
+- Clock-pin slew reaches 86.5 ps at TT against 60, on 1,644 of 19,655
+  pins (full-3: 146 ps on 2,739), the worst at registers of the pending
+  buffer. Each gate copy (ICGx4) drives up to 16 registers over a group that
+  spans up to 81 um; smaller or tighter groups, or a stronger gate, are left
+  for the next pass.
+- Port registers stand up to 73 ps from the mean clock at SS against 50 ps,
+  7 of 5,338 (`u_egress.b_id[3]` the worst; full-3: 186 ps on 294).
+- A whole sign-off run took 3 h 16 min on this machine, most of it in the
+  single-threaded timing audit, and detailed routing took 1 h 38 min (45 min
+  on the machine of full-4). Runs are slower here by about two.
 - The locked limits plan 100,000 cells while the requirements say about
   50,000. The row `cells_requirement` in `signoff/pending` carries the figure.
 - The scan and four-state simulations need Icarus Verilog 13. CI checks for
