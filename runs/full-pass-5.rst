@@ -175,3 +175,8 @@ The removal of the chains was then moved ahead of the incremental route, with th
 and guides of the nets that remain cleared. A probe of that order on full-5's final
 database (remove the 12 cells, clear six nets, ``global_route -start_incremental`` and
 ``-end_incremental``) passed without error; it has not been through a detailed route.
+
+``make signoff`` then ran the project's checks, all of which passed: check-floorplan (``all
+floorplan checks passed``), check-final, scan-shift (``SCAN SHIFT PASS: 17 chains, 19641
+flops, 2448 cycles``), four-state (``FOUR-STATE PASS (2874 samples)``) and the proofs. It
+exited 1, as it must, on the sign-off verdict.
