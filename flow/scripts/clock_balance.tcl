@@ -8,7 +8,11 @@
 # the median arrival: an early one gets delay buffers ahead of it, a late one is hung from
 # an earlier net of the tree through a buffer of its own.
 
-set balance_window 8.0
+# The window is 12 ps. At 8 ps on the mean of both corners' errors (full-6), the balance made
+# 992 taps and 1,425 delay buffers, against 350 and 230 at 12 ps in full-5, and 179 units
+# stayed late with no tap early enough within reach; the area that it took put the final
+# layout over the 52% band.
+set balance_window 12.0
 set balance_reach 25.0
 
 # A new tap stands at most 60 um from its unit. In the first run of this stage, a unit

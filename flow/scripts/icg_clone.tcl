@@ -22,10 +22,12 @@ set icg_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 # 164 um, which gave clock-pin slews up to 146 ps at TT against the 60 ps limit. In full-5
 # groups of 16 or fewer were cut only at such a gap while they spanned over 40 um, and
 # groups up to 81 um still gave 86.5 ps at TT. The gate's wire, not its drive, sets that
-# slew, so every group is now cut while its half-perimeter exceeds 32 um: at the widest
-# gap if it is 10 um or more, else in halves.
+# slew, so every group is cut while its half-perimeter exceeds the span: at the widest
+# gap if it is 10 um or more, else in halves. At a 32 um span (full-6) that made 1,538
+# gates, and the ingress beat gates' enables fanned out to up to 24 copies, which were
+# the worst setup endpoints; a 40 um span gives 1,230 gates on full-5's placement.
 set ::icg_gap [ord::microns_to_dbu 10.0]
-set ::icg_span [ord::microns_to_dbu 32.0]
+set ::icg_span [ord::microns_to_dbu 40.0]
 proc icg_split {pins size} {
   if {[llength $pins] <= 1} {
     return [list $pins]
