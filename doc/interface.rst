@@ -591,7 +591,8 @@ not listed read 0 and ignore writes.
      - ``ID``
      - RO
      - 0x5052_0100
-     - Identifies this revision.
+     - Identifies the revision. The value differs between revisions (Low-credit
+       revision).
    * - 0x004
      - ``CTRL``
      - RW
@@ -911,10 +912,11 @@ Low-credit revision
 
 The low-credit revision is delivered beside the base revision described
 above. It behaves as the base revision at every port and register, except
-that the unit warns software when a window runs low on credits. It sets the
-low-credit flag of the window's context and writes a low-credit record into
-the fault log. ``ID`` reads 0x5052_0100 in both revisions, so software cannot
-tell them apart by that register.
+that ``ID`` reads 0x5052_0101 and that the unit warns software when a window
+runs low on credits. It sets the low-credit flag of the window's context and
+writes a low-credit record into the fault log. The upper half of ``ID`` is
+that of the base, and the low half marks the revision, so a driver can tell
+from ``ID`` whether kind 6 records and a set context bit 123 can appear.
 
 Low-credit flag
 ~~~~~~~~~~~~~~~

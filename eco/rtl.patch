@@ -1,3 +1,15 @@
+diff --git a/rtl/pru_apb.v b/rtl/pru_apb.v
+--- a/rtl/pru_apb.v
++++ b/rtl/pru_apb.v
+@@ -53,7 +53,7 @@ module pru_apb #(
+   localparam [11:0] ADDR_TIME_LO = 12'h030;
+   localparam [11:0] ADDR_TIME_HI = 12'h034;
+ 
+-  localparam [31:0] ID_VALUE = 32'h5052_0100;
++  localparam [31:0] ID_VALUE = 32'h5052_0101;
+   localparam [5:0]  MISS_ENTRIES_FIELD = MISS_ENTRIES;
+ 
+   wire req_seen;
 diff --git a/rtl/pru_ctx_update.v b/rtl/pru_ctx_update.v
 --- a/rtl/pru_ctx_update.v
 +++ b/rtl/pru_ctx_update.v
