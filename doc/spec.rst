@@ -964,7 +964,8 @@ Low-credit revision
 -------------------
 
 The low-credit revision adds the warning of the Chejura-PRU requirements (ECO
-(low-credit warning)) to the frozen design. What it shows at the ports is in
+(low-credit warning)) to the frozen design, and an ``ID`` value of its own so
+that software can tell the revisions apart. What it shows at the ports is in
 the Chejura-PRU interface, Low-credit revision. Its sources are the frozen RTL
 and testbench with the patches in ``eco/`` applied, which ``make eco-src``
 does on a copy under ``build/eco/src`` together with a design description of
@@ -1021,12 +1022,25 @@ unchanged. A low-credit record has no priority over fault records when the
 log is short of room, so a record of either kind that arrives without room
 is dropped and counted.
 
+Revision ID
+~~~~~~~~~~~
+
+``ID_VALUE`` in ``pru_apb`` becomes 0x5052_0101. The upper half is kept and
+the low half is raised by one, as for a minor revision, so only bit 0 of the
+read data changes. In the base synthesis each data bit of the APB read mux is
+made as a product with one factor for each register that can set the bit. Bits
+8, 17, 20, 22, 28 and 30 share the factor of ``ID``, a NAND2 of the decode of
+offset 0, and bit 0 has none. The patched synthesis folds ``ID`` into the
+``STATUS`` factor of bit 0, since the two offsets differ only in address bit
+1.
+
 Patch size
 ~~~~~~~~~~
 
-The RTL patch adds 30 lines and removes 5. Cell counts are estimates from
+The RTL patch adds 31 lines and removes 6. Cell counts are estimates from
 mapping the changed logic alone with Yosys and ABC to the RVT cells that the
-flow allows, at SS. The ECO script gives the real count.
+flow allows, at SS, except for ``pru_apb``, whose count is the ECO's. The ECO
+script gives the real count.
 
 ==========================  ========================================  ======  ==========
 Unit                        Change                                    Flops   Cells
@@ -1034,6 +1048,7 @@ Unit                        Change                                    Flops   Ce
 ``pru_ctx_update``, bank 0  credit test, flag, record kind and valid  0       about 51
 ``pru_ctx_update``, bank 1  the same                                  0       about 51
 ``pru_fault_log``           kind 0 made kind 6 at the queue head      0       about 5
+``pru_apb``                 bit 0 of ``ID``                           0       2
 ==========================  ========================================  ======  ==========
 
 No flop is added, so the clock tree and the scan chains keep their members.
@@ -1058,7 +1073,11 @@ fewer.
 The bench has room for twelve runs, all taken by the base revision, so the
 directed steps run at the end of the fault-log run, as
 ``+test=nack_log +low_credit``. They also run alone with ``+test=low_credit``.
-``make eco-bench`` builds the copy and runs the whole patched bench.
+``make eco-bench`` builds the copy and runs the whole patched bench. The base
+bench checks ``ID`` three times in the register run and once each in the
+first access after a core reset and after an APB reset, and the patch makes
+every one expect 0x5052_0101. With the base value in the patched RTL the
+register run and the APB reset run fail.
 
 .. list-table::
    :header-rows: 1
@@ -1146,6 +1165,15 @@ from there, so it does not depend on the base's gate names.
      - The gates that make ``queue_out[62:61]`` feed an OR with the NOR of
        bits 62 to 60, for the log macro's write data and the head register's
        bypass alike. Bit 63 is tied low, which the edit checks.
+   * - ``ID`` bit 0
+     - The APB return register of data bit 0 takes its old input OR a read
+       of ``ID``, which is a busy command with address 0 and no write. The
+       read is a NOR2 of the base's NAND2 decode of offset 0 and the inverted
+       busy flag, ANDed with the inverted write flag in an AO21 whose other
+       input is the old one. The read mux is left as it is. Where the base
+       has no such decode, the edit makes one from the ten address registers
+       (two AND5 cells and a NAND2). The cells are new, since no spare
+       stands near ``pru_apb``.
 
 The credit test takes the base's agreement bits (the XNOR of limit and
 consumed count for each bit) and its no-credit AND tree where it finds them,
@@ -1162,13 +1190,13 @@ so that the long wires to the fault log are driven by AND5x2 cells.
 
 The count on full-5's layout (runs/eco-trial-full5.rst) is the following.
 
-==================  ======  ======  =========  =====
-Cells               Bank 0  Bank 1  Fault log  Total
-==================  ======  ======  =========  =====
-added               52      50      4          106
-spares reconnected  0       9       0          9
-moved               0       0       0          0
-==================  ======  ======  =========  =====
+==================  ======  ======  =========  ===  =====
+Cells               Bank 0  Bank 1  Fault log  APB  Total
+==================  ======  ======  =========  ===  =====
+added               52      50      4          2    108
+spares reconnected  0       9       0          0    9
+moved               0       0       0          0    0
+==================  ======  ======  =========  ===  =====
 
 The specification's limit of 150 applies to the cells added and moved, which
 ``signoff/pru_eco.toml`` bounds as the goal ``eco_instances``. Its

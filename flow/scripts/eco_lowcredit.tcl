@@ -166,6 +166,7 @@ set functions {
   nor3  {""    NOR3x1_ASAP7_75t_R  {A B C}}
   and3  {""    AND3x1_ASAP7_75t_R  {A B C}}
   and5_strong {"" AND5x2_ASAP7_75t_R {A B C D E}}
+  ao21  {""    AO21x1_ASAP7_75t_R  {A1 A2 B}}
   ao32_strong {"" AO32x2_ASAP7_75t_R {A1 A2 A3 B1 B2}}
   nor2_strong {"" NOR2x2_ASAP7_75t_R {A B}}
 }
@@ -234,11 +235,12 @@ proc gate {bank function name inputs {reach ""}} {
     set reach $::spare_reach
   }
   lassign [dict get $::functions $function] spare_kind master pins
+  set prefix [expr {[string is integer -strict $bank] ? "eco_b$bank" : "eco_$bank"}]
   # A net that shares its name with a cell breaks the Verilog netlist.
   set block [ord::get_db_block]
-  set net [odb::dbNet_create $block eco_b${bank}_${name}_out]
+  set net [odb::dbNet_create $block ${prefix}_${name}_out]
   if {$net eq "NULL"} {
-    error "net eco_b${bank}_${name}_out exists already"
+    error "net ${prefix}_${name}_out exists already"
   }
   set inst ""
   if {$spare_kind ne ""} {
@@ -259,9 +261,9 @@ proc gate {bank function name inputs {reach ""}} {
     }
     set pins [dict get {inv {A} nand2 {A B} nor2 {A B} ao22 {A1 A2 B1 B2} and2 {A1 A2 B1 B2} or2 {A1 A2 B1 B2}} $function]
   } else {
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_b${bank}_$name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$name]
     if {$inst eq "NULL"} {
-      error "cell eco_b${bank}_$name could not be made"
+      error "cell ${prefix}_$name could not be made"
     }
   }
   if {[llength $pins] != [llength $inputs]} {
@@ -663,10 +665,102 @@ proc low_credit_log {} {
   }
 }
 
+# The net that is 1 unless every given register is 0, from the base's own address decode: an
+# AND tree of the registers' inverted outputs under a NAND, through buffers. Empty if the base
+# has none.
+proc not_all_zero {registers} {
+  set known {}
+  set frontier {}
+  set index 0
+  foreach register $registers {
+    lassign [register_output $register] net inverted
+    foreach entry [tree_of $net $inverted] {
+      lassign $entry copy copy_inverted
+      if {$copy_inverted} {
+        dict set known [$copy getName] [list $index]
+        lappend frontier $copy
+      }
+    }
+    incr index
+  }
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set output [output_net $inst]
+        if {$output eq "NULL" || [dict exists $known [$output getName]]} continue
+        if {[regexp {^(BUF|HB)} $master]} {
+          set leaves [dict get $known [$net getName]]
+        } elseif {[regexp {^N?AND[2-5]x} $master]} {
+          set leaves {}
+          foreach input [$inst getITerms] {
+            if {![$input isInputSignal]} continue
+            set input_net [$input getNet]
+            if {$input_net eq "NULL" || ![dict exists $known [$input_net getName]]} {
+              set leaves ""
+              break
+            }
+            lappend leaves {*}[dict get $known [$input_net getName]]
+          }
+          if {$leaves eq ""} continue
+          set leaves [lsort -unique -integer $leaves]
+          if {[string match NAND* $master]} {
+            if {[llength $leaves] == [llength $registers]} {
+              return $output
+            }
+            continue
+          }
+        } else {
+          continue
+        }
+        dict set known [$output getName] $leaves
+        lappend next $output
+      }
+    }
+    set frontier $next
+  }
+  return ""
+}
+
+# The revision's ID differs from the base's in bit 0 only, which the base reads as 0 for ID.
+# Bit 0 of the APB return register therefore also loads 1 on a read of ID, which is a busy
+# command with address 0 and no write (ID is read-only, so a write is refused).
+proc revision_id {} {
+  set address {}
+  for {set bit 0} {$bit < 10} {incr bit} {
+    lappend address "u_apb.cmd_addr\[$bit\]"
+  }
+  set not_id [not_all_zero $address]
+  if {$not_id eq ""} {
+    set zeros {}
+    foreach register $address {
+      lappend zeros [value apb $register 1]
+    }
+    set low [gate apb and5 id_low [lrange $zeros 0 4]]
+    set high [gate apb and5 id_high [lrange $zeros 5 9]]
+    set not_id [gate apb nand2 not_id [list $low $high]]
+  }
+  set idle [value apb u_apb.busy 1]
+  set no_write [value apb u_apb.cmd_write 1]
+  set id_chosen [gate apb nor2 id_chosen [list $not_id $idle]]
+
+  set data_register [register "u_apb.return_data\[0\]"]
+  set data_pin [$data_register findITerm D]
+  set data_old [$data_pin getNet]
+  set data_new [gate apb ao21 id_read [list $id_chosen $no_write $data_old]]
+  $data_pin disconnect
+  $data_pin connect $data_new
+  puts "  [$data_register getName]/D to [$data_new getName], ID decode [$not_id getName]"
+}
+
 # the change
 low_credit_bank 0
 low_credit_bank 1
 low_credit_log
+revision_id
 
 # New cells are placed where the pull of their pins balances: each input pin pulls towards its
 # driver and the output towards the middle of its loads. A few rounds settle chains of new cells.
@@ -682,6 +776,8 @@ set where {}
 foreach inst $new_cells {
   if {[regexp {^eco_b([01])_} [$inst getName] -> bank]} {
     set anchor_inst [register "g_bank\[$bank\].u_bank.u_ctx_update.s5_context\[123\]"]
+  } elseif {[string match eco_apb_* [$inst getName]]} {
+    set anchor_inst [register "u_apb.return_data\[0\]"]
   } else {
     set anchor_inst [$block findInst u_fault_log.u_log.u_macro]
   }
@@ -819,6 +915,7 @@ foreach bank {0 1} {
   lappend changed [register "u_fault_log.stage_valid\[$bank\]"]
   lappend changed [register "u_fault_log.stage_info\[[expr {24 * $bank + 21}]\]"]
 }
+lappend changed [register "u_apb.return_data\[0\]"]
 foreach inst $changed {
   report_checks -path_delay max -scenes slow -to [get_pins [$inst getName]/D] -format end
 }
