@@ -460,14 +460,20 @@ specification's Low-credit revision, Verification.
        last credit taken by both ports at once.
    * - Telling the two revisions apart
      - Fault, minor. The base register map says that ``ID`` identifies this
-       revision, and the low-credit section says that it reads 0x5052_0100
-       in both revisions, so software cannot tell them apart by that
+       revision, and the low-credit section said that it reads 0x5052_0100
+       in both revisions, so software could not tell them apart by that
        register. Both revisions are delivered because the record format is
        not approved, so a driver needs to know whether kind 6 records and
-       bit 123 can appear, and can learn it only from a record. Open. The
-       low-credit revision should get an ``ID`` value of its own, which adds
-       a change to ``pru_apb`` and its cells to the ECO.
-     - none
+       bit 123 can appear, and could learn it only from a record. Fixed in
+       the specification and the patches: the low-credit revision reads
+       0x5052_0101, the base's upper half with the low half raised by one.
+       The RTL patch changes ``ID_VALUE`` in ``pru_apb``, the testbench
+       patch makes every ``ID`` check of the bench expect the new value, and
+       the layout ECO sets bit 0 of the APB return register on a read of
+       ``ID`` with two new cells.
+     - The register run and the APB reset run, which fail with the base
+       value in the patched RTL. The ECO's equivalence with the patched
+       synthesis (runs/eco-trial-full5.rst, Revision ID).
    * - Where the change is made
      - Fault, minor. The requirements place this logic in the context-update
        stage, and the base specification (Fault log and status merge) says

@@ -182,3 +182,62 @@ gate names differ, and the script finds its points by register name and structur
 finds no agreement bit, no-credit AND tree or inverted copy of the base, it makes its own.
 With none of them found the count would reach 155 (16 XNORs and 4 ANDs a bank, 8 more
 inverters in bank 0 and 1 in bank 1), over the limit of 150.
+
+Revision ID
+-----------
+
+The low-credit revision now reads ``ID`` as 0x5052_0101 (doc/spec.rst, Revision ID), which
+adds an edit in ``pru_apb`` to the script. The reference netlist was made again from
+6576369's sources with the new patches, and the ECO was run on the same read-only copy of
+full-5's final database, at 3 threads::
+
+    make eco-synth ECO_VARIANT=eco-full5 LOW_CREDIT=build/eco-full5 THREADS=3
+    make eco-place ECO_VARIANT=eco-full5 LOW_CREDIT=build/eco-full5 THREADS=3 \
+        ECO_BASE=/var/cache/pru-full5/6_final.odb
+    signoff run signoff/pru_eco.toml -D variant=eco-id-grt -D synth_variant=eco-full5 \
+        -D base_variant=full5 --only lock,design,bench,equiv,frozen,placement,goals
+
+Synthesis took 5 min, and the ECO stage 3 min. In full-5's base synthesis the ``ID`` bits
+that are 1 (8, 17, 20, 22, 28 and 30) share one factor of the read mux, the NAND2
+``_064762_`` of the offset-0 decode, and bit 0 has no ``ID`` factor. The patched synthesis
+folds ``ID`` into the ``STATUS`` factor of bit 0, and ABC maps the whole design again
+(80,601 cells against 79,720), so the script does not copy that form. It finds the base's
+decode and loads bit 0 of the return register on a read of ``ID``, with a NOR2 and an AO21
+beside the register. The synthesis of the current RTL's patched copy (``make eco-synth
+THREADS=3``, 83,000 cells) folds ``ID`` into bit 0 the same way. From the stage's log::
+
+    u_apb.return_data\[0\]$_SDFFCE_PN0P_/D to eco_apb_id_read_out, ID decode _064762_
+    eco: 108 cells added, 0 moved, 0 removed, 18 reconnected (9 of them spare cells), 260 nets rerouted
+    eco_instances 108 (limit 150)
+    u_apb.return_data[0]$_SDFFCE_PN0P_/D (SDFHx1_ASAP7_75t_L) 1178.42  759.09  419.32 (MET)
+
+The six endpoints of the low-credit change kept the slacks of run 5 to the picosecond.
+
+=================================  ==============  ===========
+Figure                             run 5           revision ID
+=================================  ==============  ===========
+cells added                        106             108
+cells moved                        0               0
+spares reconnected                 9               9
+``eco_instances`` (at most 150)    106             108
+nets rerouted (sign-off)           135             143
+setup and hold at global route     +51.2, -44.1    +51.2, -44.1
+``return_data[0]`` setup           none            +419.3 ps
+=================================  ==============  ===========
+
+Sign-off (folder /var/cache/eco-id/so-grt) passed lock, design, placement, bench (16
+items, 64 GB/s, 6 cycles), equiv (6 items) and frozen (6 items). Goals passed
+``eco_instances`` at 108 and failed ``die_area_um2`` (73,926 against 71,600) as before, on
+full-5's outline. The same equivalence fails where the ``ID`` edit is missing. Full-5's
+layout itself gives 39 registers, ``u_apb.return_data[0]`` among them, and the script with
+``revision_id`` left out (106 instances) gives one::
+
+    fail registers: 1 of 19652 registers' next states differ from the synthesised netlist: u_apb.return_data[0]
+
+A separate timing session on the written database, with parasitics not taken from the
+incremental route, gave this endpoint 181.2 ps of setup at SS and 51.5 ps of hold at FF,
+and bank 1's updated flag -41.8 ps as in the placement estimate above. The new path ends in
+the AO21 after the read mux, and the register's hold path from its own output gained that
+AO21. Detailed route, extracted timing and the rest of the sign-off are still open. If the
+base also had no offset-0 decode, the edit would make one with three more cells, so the
+count with none of the base's structures found would reach 160.

@@ -34,3 +34,4 @@ full-6,6e7987d,16,global route,-57.0,-1061,8.0,0,,,37360,53.1,full-pass-6.rst
 full-6,6e7987d,16,detailed route and sign-off extraction before repair,-51.2,-858,-4.0,0,0,94047,37360,53.1,full-pass-6.rst
 full-6,6e7987d,16,post-route repair (database not written: unrouted nets),5.2,,8.1,,0,,,,full-pass-6.rst
 eco-full5,6576369 + eco patch,16,ECO through incremental global route,51.2,,-44.1,,,88830,36630,50.6,eco-trial-full5.rst
+eco-id-full5,6576369 + eco patch with revision ID,16,ECO through incremental global route,51.2,,-44.1,,,88832,36630,50.6,eco-trial-full5.rst

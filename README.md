@@ -186,9 +186,6 @@ over the 20 minutes aimed at, bound by timing-driven global placement (about
   ps against 60 on 1,644 pins; 73 ps against 50 on 7 registers). full-6 has
   the SRAM grid, gate groups cut at 32 um, and 216 port registers moved
   behind leaves of their own, not yet judged by sign-off.
-- The low-credit revision's `ID` register reads the same value as the
-  base's, so software cannot tell the revisions apart by it
-  (doc/design_review.rst, Low-credit revision).
 - The flow's `read_constraints` reads the SDC inside
   `sta::with_output_to_variable`, which would hide an error raised in the
   SDC; the early check and sign-off read it on their own. Changing it
