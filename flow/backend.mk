@@ -6,8 +6,9 @@ export ROUTE_THREADS ?= 10
 
 # The final database comes from the post-route repair, which starts from the routed layout as
 # a final database of its own (the variant's routed/ folder) and from sign-off's extraction of
-# it. Its detailed route needs as much memory as the first one, so it runs alone.
-FINAL_FROM ?= 5_4_repair
+# it (5_4_repair: repair and incremental global route), and from its detailed route in a
+# process of its own (5_5_reroute), which needs as much memory as the first one and runs alone.
+FINAL_FROM ?= 5_5_reroute
 ROUTED_VARIANT = $(FLOW_VARIANT)/routed
 ROUTED = $(FLOW_WORK)/results/asap7/pru/$(ROUTED_VARIANT)
 ORFS_ROUTED = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ROUTED_VARIANT),$(ORFS))
@@ -17,7 +18,7 @@ REPAIR_SPEF_FAST = $(REPAIR_PARASITICS)/parasitics/FF.spef
 VIEWS = $(FLOW_RESULTS)/views
 VIEW_FILES = $(addprefix $(VIEWS)/pru,.gds .v .lef _ss.spef _tt.spef _ff.spef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc)
 
-.PHONY: cts grt route fill routed repair final views
+.PHONY: cts grt route fill routed repair reroute final views
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
@@ -27,6 +28,7 @@ final: $(FLOW_RESULTS)/6_final.odb
 views: $(VIEW_FILES)
 routed: $(ROUTED)/6_final.odb
 repair: $(FLOW_RESULTS)/5_4_repair.odb
+reroute: $(FLOW_RESULTS)/5_5_reroute.odb
 
 $(eval $(call stage,4_cts,3_place,cts))
 $(eval $(call stage,5_1_grt,4_cts,grt))
@@ -58,6 +60,8 @@ $(FLOW_RESULTS)/5_4_repair.odb: $(FLOW_RESULTS)/5_4_repair.inputs
 	$(ORFS) run RUN_SCRIPT=flow/scripts/postroute_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
 		REPAIR_INPUT=$(abspath $(ROUTED)/6_final.odb) REPAIR_SPEF_SLOW=$(abspath $(REPAIR_SPEF_SLOW)) \
 		REPAIR_SPEF_FAST=$(abspath $(REPAIR_SPEF_FAST))
+
+$(eval $(call stage,5_5_reroute,5_4_repair,postroute_route))
 
 # The GUI draws the pictures off screen.
 $(FLOW_RESULTS)/6_final.inputs: $(FLOW_RESULTS)/$(FINAL_FROM).odb flow/scripts/final.tcl content

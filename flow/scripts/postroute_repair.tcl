@@ -61,13 +61,16 @@ foreach inst [$block getInsts] {
 
 # Setup repair strings rebuffer cells in series, and full-4 kept four of them (80 ps) on its
 # worst path, from ing1_valid to the ingress gate enables. Every rebuffer cell that drives
-# another one, or is driven by one, is removed before repair, which may buffer those nets
-# again as it needs. remove_buffers with no argument strips every buffer, so the list is
-# never empty when it is called. Inside the incremental global route the removal stopped
-# it with GRT-0703 (full-5: the merged nets kept guides that did not reach their new pins),
-# so it comes first here, and the wires and guides of the nets that remain are cleared.
-# On full-5's layout the incremental route then started and ended without error; this has
-# not yet been through a detailed route.
+# another one, or is driven by one, is removed, and repair may buffer those nets again as
+# it needs.
+#
+# The removal must let the incremental global route see the merged nets change.
+# remove_buffers inside it merges the nets' routes and stopped with GRT-0703 (full-5, and
+# again with the guides cleared first); ahead of it, the merged nets never changed while it
+# ran and the detailed router left 223 nets unrouted (full-6). Here each cell's loads are
+# moved onto its input net inside the incremental route, which then routes that net again,
+# and the cell and its output net are deleted. On full-6's layout all 68 cells went and
+# every merged net got new guides. A cell that drives a port stays.
 proc rebuffer_chains {} {
   set block [ord::get_db_block]
   set chained {}
@@ -90,29 +93,29 @@ proc rebuffer_chains {} {
   return [dict keys $chained]
 }
 set chained [rebuffer_chains]
-puts "rebuffer cells in series: [llength $chained]"
-if {[llength $chained]} {
-  set around {}
-  foreach name $chained {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set around [$net getName] 1
-      }
-    }
-  }
-  remove_buffers {*}$chained
-  foreach name [dict keys $around] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    $net clearGuides
-  }
-}
 
 global_route -start_incremental
+set chain_removed 0
+foreach name $chained {
+  set inst [$block findInst $name]
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} continue
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  if {[$input getWire] ne "NULL"} {
+    odb::dbWire_destroy [$input getWire]
+  }
+  incr chain_removed
+}
+puts "rebuffer cells in series: [llength $chained], removed $chain_removed"
+
 if {!$spef} {
   estimate_parasitics -global_routing
 }
@@ -212,18 +215,19 @@ dict for {name net} $touched {
 puts "post-route repair: $added cells added, $changed resized, moved or reconnected, $removed removed, [dict size $touched] nets rerouted"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_congestion.rpt
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_drc.rpt -verbose 1
-if {[repair_antennas]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_drc.rpt -verbose 1
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_antennas.rpt
-if {![design_is_routed]} {
-  error "unrouted nets are left"
-}
 
-filler_placement [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
-check_placement -verbose
-global_connect
+# every net of two or more pins must have a route to keep or guides for the detailed router
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$pins < 2} continue
+  if {[$net getWire] ne "NULL" || [llength [$net getGuides]]} continue
+  lappend unguided [$net getName]
+}
+if {[llength $unguided]} {
+  error "[llength $unguided] nets have neither a wire nor guides, first [lrange $unguided 0 9]"
+}
+puts "nets without a wire or guides: 0"
 
 write_db $::env(RESULTS_DIR)/5_4_repair.odb
