@@ -49,7 +49,7 @@ $(ROUTED)/6_final.odb: $(ROUTED)/6_final.inputs
 # sign-off's extraction of the routed layout, in its own folder
 $(REPAIR_SPEF_SLOW) $(REPAIR_SPEF_FAST) &: $(ROUTED)/6_final.odb
 	signoff run signoff/pru.toml -D variant=$(ROUTED_VARIANT) -D synth_variant=$(FLOW_VARIANT) \
-		--only parasitics --out $(REPAIR_PARASITICS)
+		--only parasitics -j 4 --out $(REPAIR_PARASITICS)
 	test -s $(REPAIR_SPEF_SLOW) && test -s $(REPAIR_SPEF_FAST)
 
 $(FLOW_RESULTS)/5_4_repair.inputs: $(ROUTED)/6_final.odb $(REPAIR_SPEF_SLOW) $(REPAIR_SPEF_FAST) \
