@@ -676,12 +676,13 @@ Synthesis gives one gate to each enable, and 50 of the 178 gates drive 128 to
 564 registers. Ahead of the tree the flow copies every gate so that each copy
 drives one compact group of at most 16 registers, and makes every gate an
 ``ICGx4_ASAP7_75t_R``. A group is cut across the longer side of its bounding
-box at the widest gap between neighbouring registers where that gap is 10 um or
-more, else at the median, and a group of 16 or fewer is still cut at such a gap
-while it spans over 40 um. On the placement of full-5 this gives 1,037 gates
-whose groups span 29 um (half-perimeter) at the median, 72 um at the 99th
-percentile and 81 um at most; cut at the median alone, groups that held the
-edges of two register clusters spanned up to 164 um (full-3). The copies share their gate's clock, enable and test
+box while it holds more than 16 registers or spans more than 40 um
+(half-perimeter), at the widest gap between neighbouring registers where that
+gap is 10 um or more, else in halves. On the placement of full-6 and full-7
+this gives 1,289 gates. Cut at the median alone, groups that held the edges of
+two register clusters spanned up to 164 um (full-3), and groups up to 81 um
+gave 86.5 ps of clock-pin slew at TT (full-5). A 32 um span (full-6) made 1,538
+gates and spread the ingress beat gates' enables over up to 24 copies. The copies share their gate's clock, enable and test
 enable, so the function is unchanged. Only the clock ports' nets get a tree,
 so each gate drives its registers directly and its clock pin is only the
 gate's own delay ahead of them. The enables of the first-beat and second-beat
@@ -692,8 +693,8 @@ meet the result last, through two gates.
 
 After the tree, every leaf buffer more than 25 um from one of its registers
 is moved to the centre of its registers with a buffer left in its old place,
-and every leaf and every gate is held to within 12 ps of the median register
-arrival at FF. An early one gets delay buffers ahead of it. A late one is hung
+and every leaf and every gate is held to within 12 ps of the mean register
+arrival, its error taken as the mean of its errors at SS and at FF. An early one gets delay buffers ahead of it. A late one is hung
 from an earlier net of the tree through a buffer of its own, at most two such
 taps to a net. Registers on a tree net that also drives buffers or gates are
 first moved behind a leaf buffer of their own at their centre, so that they
@@ -886,11 +887,14 @@ The routed layout is then written as a final database of its own
 stage, whose output is the signed layout. The stage removes ``rebuffer`` cells
 that setup repair left in series, repairs slew, setup (5 ps margin) and hold
 (8 ps margin) in function, hold in shift, and slew again, legalizes only the
-new and resized cells, and routes again the nets whose pins changed. On
-full-5's extraction a round with a 5 ps hold margin took setup from -51.7 to
-+0.3 ps and hold from -7.9 to +5.4 ps in its own timing, for 44 added and 255
-changed cells. Its detailed route needs about as much memory as the first one
-(36 to 39 GB), so it runs alone.
+new and resized cells, and routes again the nets whose pins changed. The
+rebuffer cells are removed inside the incremental global route by moving each
+cell's loads onto its input net, so that the route sees the merged net change
+and gives it new guides. Removed by ``remove_buffers`` there, the merged routes
+failed with GRT-0703, and removed ahead of the route, the merged nets got no
+guides (full-6). The stage stops if any net has neither a wire nor guides. Its
+detailed route runs in a process of its own (``5_5_reroute``), since it needs
+about 40 GB.
 
 
 Budgets

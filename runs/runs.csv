@@ -35,3 +35,7 @@ full-6,6e7987d,16,detailed route and sign-off extraction before repair,-51.2,-85
 full-6,6e7987d,16,post-route repair (database not written: unrouted nets),5.2,,8.1,,0,,,,full-pass-6.rst
 eco-full5,6576369 + eco patch,16,ECO through incremental global route,51.2,,-44.1,,,88830,36630,50.6,eco-trial-full5.rst
 eco-id-full5,6576369 + eco patch with revision ID,16,ECO through incremental global route,51.2,,-44.1,,,88832,36630,50.6,eco-trial-full5.rst
+full-7,6e7987d,16,clock tree,-29.4,-605,2.8,,,,37030,52.6,full-pass-7.rst
+full-7,6e7987d,16,global route,-34.9,-348,8.6,0,,,37120,52.7,full-pass-7.rst
+full-7,6e7987d,16,detailed route and sign-off extraction before repair,-21.0,-59,-13.8,0,0,92504,37120,52.7,full-pass-7.rst
+full6-ir-clocks,6e7987d,16,sign-off of full-6 routed: ir 2.86% VDD / 3.03% VSS; clock-pin slew 68.4 ps at TT; port skew 50.4 ps at SS,,,,,,,,,full-pass-7.rst
