@@ -240,3 +240,49 @@ The scan shift simulation passes through every chain of the final netlist (``mak
 scan-shift``, 483 s)::
 
     SCAN SHIFT PASS: 17 chains, 19822 flops, 2470 cycles
+
+Sign-off of the final layout
+----------------------------
+
+``signoff run signoff/pru.toml -D variant=base -D synth_variant=base --only
+parasitics,slack,electrical -j 4 --out build/signoff/full7-final-timing``::
+
+    OPEN  electrical   7 of 13 items passed
+        fail slew/func/SS: 8 pins over; worst wire2910/A 0.4259 ns (at most 0.32), hold25836/Y 0.4247 ns (at most 0.32)
+        fail slew/func/FF: 6 pins over; worst wire22341/A 0.3269 ns, u_egress.g_place[3].u_gate.u_icg_copy33/SE 0.3265 ns
+    PASS  parasitics   3 of 3 items passed
+    OPEN  slack        47 of 48 items passed
+        fail setup/func/SS: -0.049679 ns (at least 0), ing0_data[241] to u_ingress0.g_slot[0].beat2_data[241]$_DFF_P_/D; 16 of 43295 endpoints miss, by 0.3131 ns in all
+    figures: period_ns=1 setup_slack_ns=-0.049679 hold_slack_ns=0.003713
+
+=================================  ============================  ============================
+Sign-off item                      full-7, routed                full-7, final
+=================================  ============================  ============================
+setup at SS, ``func``              -21.0 ps, 6 endpoints         -49.7 ps, 16 endpoints,
+                                                                 TNS -0.31 ns
+hold                               -13.8 ps FF ``shift``,        pass, +3.7 ps
+                                   -7.9 ps FF ``func``
+slew over 320 ps                   2 pins, worst 335 ps          8 pins, worst 426 ps
+=================================  ============================  ============================
+
+Hold now passes in both modes at every corner, but the repair's hold buffers made new
+setup and slew misses. The worst path runs from ``ing0_data[241]`` through two
+``HB4xp67`` hold buffers, the second of which drives 11.2 fF at 269 ps of slew and takes
+221 ps::
+
+         0.4500    0.8364 ^ input external delay
+         0.0131    0.8495 ^ ing0_data[241] (in)
+         0.1575    1.0070 ^ hold25862/Y (HB4xp67_ASAP7_75t_R)
+         0.0736    1.0806 ^ wire2993/Y (BUFx16f_ASAP7_75t_R)
+         0.2213    1.3019 ^ hold25857/Y (HB4xp67_ASAP7_75t_R)
+         0.0149    1.3168 ^ u_ingress0.g_slot[0].beat2_data[241]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+
+The repair times the nets that it creates on the global route's estimate, and it repairs
+setup before hold and not again after, so neither the setup cost of these buffers nor
+their slew was seen. The ingress beat gates' enables, the worst paths before the repair,
+are no longer among the misses. The next step is a second round on the final layout's
+extraction, with setup and slew repaired again after the hold repair inside each round.
+
+Not checked in this pass: a whole sign-off run (IR drop, clock-pin slew, port-register
+skew, DRC, LVS, equivalence, power and the rest) of full-7, and the low-credit ECO on its
+final layout.

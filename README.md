@@ -10,16 +10,16 @@ answered with a NACK and logged in a time-tagged fault log that software drains
 over APB. The block is ASAP7, one flat level with 21 SRAM macros, clocked at
 1.0 GHz at SS (0.63 V, 100 C).
 
-![layout of full-6 as routed, north up: SRAM macros outlined and named, bank 0 along the north edge and bank 1 along the south, pending buffer pairs in the middle band, standard cells coloured by unit](doc/images/layout.png)
+![layout of full-7, the final layout after its post-route repair, north up: SRAM macros outlined and named, bank 0 along the north edge and bank 1 along the south, pending buffer pairs in the middle band, standard cells coloured by unit](doc/images/layout.png)
 
-The picture is the routed layout of full-6 on the 218.79 x 327.25 um outline,
-before its post-route repair, drawn by `make picture`
+The picture is the final layout of full-7 on the 218.79 x 327.25 um outline,
+after its post-route repair, drawn by `make picture`
 (scripts/layout_picture.py) from the DEF of its database, without wires or
 power grid. Each pixel takes the colour of the unit with the most cell area in
-it. The placement density of full-6 is doc/images/placed.png, its global-route
-congestion map after placement doc/images/congestion.png, and
-doc/images/routed.png its routed layout with every wire, drawn by `make final`
-(flow/scripts/final.tcl).
+it. The placement that full-6 and full-7 share has its density in
+doc/images/placed.png and its global-route congestion map in
+doc/images/congestion.png, and doc/images/routed.png is full-6's routed layout
+with every wire, drawn by `make final` (flow/scripts/final.tcl).
 
 The design is **not signed off**. The last whole sign-off run is full-5's
 (commit 10afac4, RTL 6576369, runs/full-pass-5.rst), on the 222 x 333 um
@@ -27,18 +27,16 @@ outline: SIGNOFF FAIL with 23 checks passing and setup, hold, slew, clock-pin
 slew, port-register skew and IR drop open. The targets table below gives its
 figures.
 
-The sixth full pass (full-6, runs/full-pass-6.rst) moved the block to the
-outline of the 52% target (die 71,597 um2 against the 71,600 um2 goal), with
-the egress head register, a supply grid of its own over every SRAM, tighter
-clock-gate groups, a leaf balance on both corners, port registers on leaves of
-their own, setup repair at global route, slew repair after every hold repair,
-and the post-route repair on sign-off's extraction as a stage of `make final`.
-It routed clean (0 violations, 1 h 54 min, peak 40.1 GB) and passes the scan
-shift through all 17 chains of its routed netlist, but its tree stage grew the
-clock tree and hold buffers more than planned, and the routed layout stands at
-53.1% utilization, a tenth of a point over the band that the final check now
-holds (52% within 1 point). No whole sign-off run of full-6 has been made yet;
-its figures so far are in the table after the targets.
+The seventh full pass (full-7, runs/full-pass-7.rst) keeps full-6's synthesis
+and placement on the outline of the 52% target (die 71,597 um2 against the
+71,600 um2 goal) and rebuilds the clock tree with a 12 ps balance window and
+40 um clock-gate groups, which took the tree's balance cells, gate copies and
+hold buffers down by a third and the routed layout to 52.7% utilization. It
+routed clean (0 violations, 1 h 46 min, peak 39.9 GB). Its post-route repair
+now removes the rebuffer chains inside the incremental global route and runs
+its detailed route as a stage of its own, and it reached a final layout whose hold passes in both modes at every corner, but whose hold buffers on two ingress data inputs took setup to -49.7 ps. No whole sign-off
+run of full-6 or full-7 has been made; the figures so far are in the table
+after the targets.
 
 ## RTL freeze
 
@@ -76,20 +74,21 @@ RTL 6576369), unless the row names another run.
 | SLVT share of cells | at most 35% | 0% | same |
 | Scan shift through every chain | 17 chains | 17 of 17 (19,641 flops, 2,448 cycles) on the final netlist | `make scan-shift`, full-5 |
 
-### full-6 so far
+### full-6 and full-7 so far
 
-| Item | Target | full-6 | Run |
-|---|---|---|---|
-| Die area | at most 71,600 um2 | 71,597 um2 (218.79 x 327.25 um) | flow/config.mk, full-6 |
-| Utilization of the final layout | 52% within 1 point | 53.1% on the routed layout (37,360 um2 of 70,393), fails | `make check-final` on base/routed, full-6 |
-| Cells | about 82,000 after synthesis, 92,000 in the layout | 82,318 after synthesis, 94,047 routed | full-6 |
-| Global-route overflow, router violations | 0, 0 | 0, 0 | full-6 |
-| Setup at SS, `func`, extracted | WNS 0 | -51.2 ps, 53 endpoints, TNS -0.86 ns, before the post-route repair | `signoff --only parasitics,slack,electrical` on base/routed |
-| Hold, extracted | 0 | -4.0 ps at FF in `shift` (one scan input), every `func` item passes, before repair | same |
-| Slew | 320 ps | 69 pins over, worst 398 ps on clock-gate `SE` (`test_mode`), before repair | same |
-| Scan shift through every chain | 17 chains | 17 of 17 (19,822 flops, 2,470 cycles) on the routed netlist | `scan_shift_sim.sh` on base/routed |
-| Post-route repair | a routed final layout | +5.2 ps setup and +8.1 ps hold in its own timing; route clean, then stopped on unrouted nets, no database written | `make final`, full-6 |
-| Static IR drop, clock-pin slew, port-register skew | 2.5%, 60 ps, 50 ps | not yet measured by sign-off; the SRAM grid took the tag SRAMs' drop from 14.7 to 3.8 mV in the flow's own estimate | runs/ir-grid-trial.rst |
+| Item | Target | full-6 | full-7 | Run |
+|---|---|---|---|---|
+| Die area | at most 71,600 um2 | 71,597 um2 (218.79 x 327.25 um) | same | flow/config.mk |
+| Utilization of the final layout | 52% within 1 point | 53.1% routed, fails | 52.7% routed, 52.7% after repair, passes after repair | `make check-final` |
+| Cells | about 82,000 after synthesis, 92,000 in the layout | 82,318, 94,047 routed | 82,318, 92,504 routed, 92,537 final after repair | flow |
+| Global-route overflow, router violations | 0, 0 | 0, 0 | 0, 0, and 0 after repair after repair | flow |
+| Setup at SS, `func`, extracted | WNS 0 | -51.2 ps, 53 endpoints, before repair | -21.0 ps, 6 endpoints, before repair; -49.7 ps, 16 endpoints, TNS -0.31 ns after repair, from hold buffers on `ing0_data` inputs after repair | `signoff --only parasitics,slack,electrical` |
+| Hold, extracted | 0 | -4.0 ps at FF in `shift`, before repair | -13.8 ps at FF in `shift`, -7.9 ps in `func`, before repair; passes after repair (+3.7 ps) after repair | same |
+| Slew | 320 ps | 69 pins over, worst 398 ps, before repair | 2 pins over, worst 335 ps, before repair; 8 pins over, worst 426 ps, after repair (hold buffers on long wires) after repair | same |
+| Static IR drop at the workload's power | 2.5% | 2.86% on VDD, 3.03% on VSS | not judged | `signoff --only ir,clocks` on full-6 routed |
+| Clock-pin slew at TT | 60 ps | 68.4 ps, 7 of 19,836 pins over | not judged | same |
+| Port registers from the mean clock | 50 ps at each corner | 50.4 ps at SS (3 over); TT and FF pass | not judged | same |
+| Scan shift through every chain | 17 chains | 17 of 17 on the routed netlist | 17 of 17 (19,822 flops, 2,470 cycles) on the final netlist | `make scan-shift` |
 
 ## Layout of the repository
 
@@ -121,7 +120,7 @@ a SIGNOFF PASS from `signoff` counts as signed off.
 | `make ci` | the test command: lock, design, bench, coverage and mutants, the proofs, the flow through placement, the early constraint check, the floorplan and scan check, and the four-state reset simulation |
 | `make bench` | `signoff run signoff/pru.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis through scan stitching, with the placed design's checks |
-| `make final` | clock tree, global and detailed routing, fill, the routed layout as a database of its own (routed/), sign-off's extraction of it (`signoff --only parasitics`), the post-route repair on that extraction (rebuffer chains removed, slew, setup, hold in function and shift, slew again, legalized and routed again), and the final database, netlist and GDS. The repair's detailed route needs 36 to 39 GB, so nothing else heavy may run beside it |
+| `make final` | clock tree, global and detailed routing, fill, the routed layout as a database of its own (routed/), sign-off's extraction of it (`signoff --only parasitics`), the post-route repair on that extraction (`5_4_repair`: rebuffer chains removed inside the incremental global route, slew, setup, hold in function and shift, slew again, legalized, routed globally again, and stopped if any net has neither a wire nor guides), its detailed route in a process of its own (`5_5_reroute`), and the final database, netlist and GDS. Each detailed route needs about 40 GB, so nothing else heavy may run beside it |
 | `make views` | the hand-off views of the variant's final layout in its results folder, under views/: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of each mode. The layout is taken as it stands, and `make final views` rebuilds it first |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off run, and the project's checks (floorplan, utilization and SLVT share, scan shift, four-state, proofs) |
 | `make eco-src`, `make eco-bench` | the low-credit revision's RTL and testbench, made by applying the patches in eco/ to a copy in build/eco/src, and its bench (`signoff run signoff/pru_eco.toml --only lock,design,bench`) |
@@ -150,46 +149,51 @@ over the 20 minutes aimed at, bound by timing-driven global placement (about
 
 ## Open items
 
-- No whole sign-off run of full-6 exists. A whole run took 3 h 16 min on this
-  machine for full-5, and full-6's flow took about 3 h 55 min from synthesis
-  to the routed layout, so `make signoff` from a clean checkout does not fit in
-  one session here. The wall time of `make signoff` is therefore not measured.
-- Utilization of full-6's routed layout is 53.1%, over the 52% within 1 point
-  that the final check holds. The tree stage added 1,458 um2 against 657 in
-  full-5: 992 balance taps and 1,425 delay buffers from the 8 ps balance
-  window on both corners (350 and 230 in full-5), 501 more gate copies from
-  the 32 um group span, and 1,580 hold buffers, most on scan links between
-  leaves. The next pass takes a 12 ps window and a 40 um span
-  (runs/full-pass-6.rst).
-- Setup misses by 51.2 ps at SS on full-6's routed layout before the
-  post-route repair (53 endpoints), all at the enables of one ingress beat
-  gate's 24 copies (`ing1_valid` to `u_ingress1.g_slot[0].u_beat2_gate`),
-  which the tighter gate groups spread out. The egress path of full-5 is
-  gone.
-- Hold misses by 4.0 ps at FF in `shift` on one scan input
-  (`scan_in[12]`), and slew exceeds 320 ps on 69 pins, worst 398 ps on the
-  `test_mode` pins of the pending buffer's gate copies, on the routed layout
-  before repair.
-- The post-route repair of full-6 read, on sign-off's extraction, -32.9 ps
-  of setup after removing 68 `rebuffer` cells in series and -10.0 ps of hold,
-  and reached +5.2 ps and +8.1 ps in its own timing (47 cells added, 450
-  changed, 1,208 nets routed again). Its detailed route reached 0 violations
-  in 1 h 05 min (peak 46.3 GB at 10 threads), but the stage stopped with
-  "unrouted nets are left" and wrote no database: the rebuffer removal comes
-  ahead of the incremental global route, which therefore gives the merged
-  nets no guides. So `make final` fails at this stage today, and full-6 has
-  no final layout. The removal must move inside the incremental route (or be
-  left out), and the repair's route should run at 8 threads
-  (runs/full-pass-6.rst, Post-route repair).
-- Static IR drop, clock-pin slew at TT and port-register skew have sign-off
-  figures only from full-5 (3.33% on VDD and 3.09% on VSS against 2.5%; 86.5
-  ps against 60 on 1,644 pins; 73 ps against 50 on 7 registers). full-6 has
-  the SRAM grid, gate groups cut at 32 um, and 216 port registers moved
-  behind leaves of their own, not yet judged by sign-off.
+- No whole sign-off run of full-6 or full-7 exists. A whole run took 3 h 16
+  min on this machine for full-5, bound by three checks of about 3 h each
+  (routing, the timing audit behind clocks, and IR drop), and full-7's flow
+  took about 4 h from the clock tree to the final layout (tree and global
+  route 1 h, detailed route 1 h 46 min, the routed layout's extraction 25
+  min, the repair 10 min and its detailed route 1 h 05 min, peak 42.9 GB). So `make signoff`
+  from a clean checkout does not fit in one session here, and its wall time
+  is not measured.
+- Setup misses at the enables of the ingress port 1 beat gates' copies
+  (`ing1_valid` to `u_ingress1.g_slot[3].u_beat2_gate.u_icg_copy20/ENA`):
+  -21.0 ps on full-7's routed layout, -49.7 ps, 16 endpoints, TNS -0.31 ns after repair, from hold buffers on `ing0_data` inputsOPEN. The enable has about 115 ps
+  less than a register input, since the copies' clock pins sit one gate delay
+  ahead of their registers and the ICG's setup is 76 ps, and the buffer tree
+  that reaches the gate's 21 copies takes 160 ps of it (runs/full-pass-7.rst).
+  Fewer, larger groups for the gates whose enables come from a port, or a
+  copy of the enable's last gate for each group of copies, is the next
+  attempt.
+- The post-route repair's hold buffers broke setup and slew on the final
+  layout of full-7: a weak hold buffer (`HB4xp67`) on the path from
+  `ing0_data[241]` to its beat register drives a long wire at 269 ps of slew
+  and 221 ps of delay, which gives -49.7 ps of setup at SS (16 endpoints,
+  TNS -0.31 ns) and 8 slew misses at SS (worst 426 ps). The repair's own
+  timing reads the new nets on the global route's estimate and does not
+  repair setup again after hold. A second round on the final layout's
+  extraction, and setup and slew repaired after hold inside each round, is
+  the next step (runs/full-pass-7.rst, Sign-off of the final layout).
+- Hold on full-7's routed layout before repair: -13.8 ps at FF in `shift`
+  (scan inputs) and -7.9 ps at FF in `func` (18 and 16 endpoints), passes after repair (+3.7 ps)OPEN.
+- Static IR drop on full-6's routed layout is 2.86% on VDD and 3.03% on VSS
+  against 2.5%. The SRAM grid took the tag SRAMs out of the worst points; the
+  worst spots are now clusters of clock cells (up to 20 within 5 um), because
+  the leaf balance puts every new tap at the driver of the tree net it hangs
+  from. full-7 has 618 taps against 992, and is not yet judged.
+- Clock-pin slew at TT is 68.4 ps on 7 pins and port-register skew 50.4 ps on
+  3 registers at SS on full-6 (limits 60 ps and 50 ps); full-7's tree is not
+  yet judged.
 - The flow's `read_constraints` reads the SDC inside
   `sta::with_output_to_variable`, which would hide an error raised in the
   SDC; the early check and sign-off read it on their own. Changing it
-  rebuilds every stage, so it waits for the next pass.
+  rebuilds every stage from synthesis, so it waits for the next pass from
+  synthesis.
+- The bench's core-reset run reads `ID` in the first cycle after the reset
+  and accepts an error response with data 0 there. With a wrong `ID` value
+  in the low-credit copy that run still passed, so it may never compare the
+  value; the register run and the APB reset run do.
 - The scan and four-state simulations need Icarus Verilog 13. CI checks for
   it.
 - Bench mutants that survive: the reset value of a context-queue flag
