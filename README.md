@@ -30,13 +30,15 @@ figures.
 The seventh full pass (full-7, runs/full-pass-7.rst) keeps full-6's synthesis
 and placement on the outline of the 52% target (die 71,597 um2 against the
 71,600 um2 goal) and rebuilds the clock tree with a 12 ps balance window and
-40 um clock-gate groups, which took the tree's balance cells, gate copies and
-hold buffers down by a third and the routed layout to 52.7% utilization. It
-routed clean (0 violations, 1 h 46 min, peak 39.9 GB). Its post-route repair
-now removes the rebuffer chains inside the incremental global route and runs
-its detailed route as a stage of its own, and it reached a final layout whose hold passes in both modes at every corner, but whose hold buffers on two ingress data inputs took setup to -49.7 ps. No whole sign-off
-run of full-6 or full-7 has been made; the figures so far are in the table
-after the targets.
+40 um clock-gate groups. That cut the balance taps from 992 to 618, the delay
+buffers from 1,425 to 720, the gates from 1,538 to 1,289 and the tree's hold
+buffers from 1,580 to 587, and the final layout stands at 52.7% utilization.
+It routed clean (0 violations, 1 h 46 min, peak 39.9 GB). Its post-route
+repair now removes the rebuffer chains inside the incremental global route and
+runs its detailed route as a stage of its own. On the final layout hold passes
+in both modes at every corner, but the repair's hold buffers on ingress data
+inputs took setup to -49.7 ps. No whole sign-off run of full-6 or full-7 has
+been made; the figures so far are in the table after the targets.
 
 ## RTL freeze
 
@@ -79,7 +81,7 @@ RTL 6576369), unless the row names another run.
 | Item | Target | full-6 | full-7 | Run |
 |---|---|---|---|---|
 | Die area | at most 71,600 um2 | 71,597 um2 (218.79 x 327.25 um) | same | flow/config.mk |
-| Utilization of the final layout | 52% within 1 point | 53.1% routed, fails | 52.7% routed, 52.7% after repair, passes after repair | `make check-final` |
+| Utilization of the final layout | 52% within 1 point | 53.1% routed, fails | 52.7% routed and final, passes | `make check-final` |
 | Cells | about 82,000 after synthesis, 92,000 in the layout | 82,318, 94,047 routed | 82,318, 92,504 routed, 92,537 final after repair | flow |
 | Global-route overflow, router violations | 0, 0 | 0, 0 | 0, 0, and 0 after repair after repair | flow |
 | Setup at SS, `func`, extracted | WNS 0 | -51.2 ps, 53 endpoints, before repair | -21.0 ps, 6 endpoints, before repair; -49.7 ps, 16 endpoints, TNS -0.31 ns after repair, from hold buffers on `ing0_data` inputs after repair | `signoff --only parasitics,slack,electrical` |
