@@ -9,23 +9,27 @@ foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
 read_db $::env(REPAIR_INPUT)
 set_dont_use [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) SDF*]
 set ::clock_tree_built 1
-read_sdc $::env(PRU_SDC)
 source $::env(SET_RC_TCL)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Sign-off's own parasitics are used where they are given (REPAIR_SPEF_SLOW, REPAIR_SPEF_FAST),
-# since repair on them lands within a few ps of sign-off. Otherwise the routes are estimated.
-set spef 0
+# Sign-off's own parasitics of both corners (REPAIR_SPEF_SLOW, REPAIR_SPEF_FAST) are read
+# before the constraints, as sign-off reads them: the port delays hang from the register
+# nearest the mean clock, and that register is chosen when the constraints are read. Read
+# after them (full-7), the repair chose it on zero wire load and read -59.0 ps where sign-off
+# read -49.7 ps on the same layout.
 foreach corner {slow fast} {
   set name REPAIR_SPEF_[string toupper $corner]
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    read_spef -corner $corner $::env($name)
-    incr spef
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "the post-route repair needs sign-off's parasitics of both corners ($name)"
   }
+  read_spef -corner $corner $::env($name)
 }
-if {$spef != 0 && $spef != 2} {
-  error "give the parasitics of both corners or of neither"
-}
+# A net that the repair changes is estimated from its placement. Without a source the resizer
+# timed every new or changed net on no wire at all ("EST-0027 no estimated parasitics" in
+# full-7), and a hold buffer that it put on a long input wire drove 11.2 fF at 269 ps of
+# slew on sign-off's reading.
+est::set_parasitics_src placement
+read_sdc $::env(PRU_SDC)
 
 remove_fillers
 
@@ -96,6 +100,7 @@ set chained [rebuffer_chains]
 
 global_route -start_incremental
 set chain_removed 0
+set merged {}
 foreach name $chained {
   set inst [$block findInst $name]
   if {![string match BUF* [[$inst getMaster] getName]]} continue
@@ -112,13 +117,118 @@ foreach name $chained {
   if {[$input getWire] ne "NULL"} {
     odb::dbWire_destroy [$input getWire]
   }
+  lappend merged [$input getName]
   incr chain_removed
 }
 puts "rebuffer cells in series: [llength $chained], removed $chain_removed"
 
-if {!$spef} {
-  estimate_parasitics -global_routing
+# Buffers in series on the data path of a setup miss. The tree stage's repair left the enable
+# of the ingress port 1 beat gates behind seven buffers, four in series on the worst path
+# (160 ps of 450, full-7), and repair cannot take a buffer out inside the incremental global
+# route (remove_buffers and fully_rebuffer both stop with GRT-0703). So every buffer below the
+# driver of two or more buffers in series on such a path is removed here as the rebuffer
+# chains are, and the net is buffered again for timing (rebuffer_net). A port cannot be
+# rebuffered, and its net is left to repair_design and hold repair; on full-7's final layout
+# the miss at ing0_data[241] ran through two hold buffers and a wire buffer.
+proc setup_miss_drivers {limit} {
+  set drivers {}
+  foreach end [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max 0] {
+    set chain {}
+    foreach pin [[$end path] pins] {
+      if {[$pin is_top_level_port]} {
+        if {[llength $chain] >= 2} {
+          dict lappend drivers [get_full_name $pin] {*}$chain
+          set ::driver_pins([get_full_name $pin]) $pin
+        }
+        break
+      }
+      if {[sta::pin_direction $pin] ne "output"} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master]} {
+        lappend chain [$inst getName]
+        continue
+      }
+      if {[llength $chain] >= 2} {
+        dict lappend drivers [get_full_name $pin] {*}$chain
+        set ::driver_pins([get_full_name $pin]) $pin
+      }
+      set chain {}
+      if {[regexp {^(SDF|DFF|ICG|fakeram)} $master]} break
+    }
+  }
+  return $drivers
 }
+set drivers [setup_miss_drivers 1000]
+
+# every buffer below a net, parents first, with nets that drive a port left alone
+proc buffer_tree {root} {
+  set found {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [llength [$output getBTerms]] || [$output isSpecial]} continue
+      lappend found $inst
+      lappend queue $output
+    }
+  }
+  return $found
+}
+set rebuffered {}
+set tree_buffers_removed 0
+dict for {name buffers} $drivers {
+  set pin $::driver_pins($name)
+  if {[$pin is_top_level_port]} {
+    set root [[$block findBTerm $name] getNet]
+  } else {
+    set root [[sta::sta_to_db_pin $pin] getNet]
+  }
+  foreach inst [buffer_tree $root] {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $root
+    }
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr tree_buffers_removed
+  }
+  if {[$root getWire] ne "NULL"} {
+    odb::dbWire_destroy [$root getWire]
+  }
+  lappend merged [$root getName]
+  if {![$pin is_top_level_port]} {
+    lappend rebuffered $name
+  }
+}
+puts "setup misses: [dict size $drivers] drivers of buffers in series, $tree_buffers_removed buffers below them removed, [llength $rebuffered] to rebuffer ($rebuffered)"
+
+# The merged nets are estimated on top of the extraction. The estimator's state is set up by
+# a whole estimate (a single net's estimate crashed without it), which the extraction then
+# replaces. A net merged into another one later is gone.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(REPAIR_SPEF_[string toupper $corner])
+}
+foreach name [lsort -unique $merged] {
+  if {[$block findNet $name] eq "NULL"} continue
+  set net [sta::find_net $name]
+  if {$net eq "NULL" || $net eq ""} {
+    error "merged net $name not found"
+  }
+  est::estimate_parasitic_net $net
+}
+rsz::resize_slack_preamble
+foreach name $rebuffered {
+  rsz::rebuffer_net $::driver_pins($name)
+}
+
 report_worst_slack -max
 report_worst_slack -min
 # test controls freed for repair_design, as in the tree stage
@@ -153,6 +263,11 @@ report_worst_slack -min
 # Hold buffers are weak cells, and on long scan links they left slews up to 788 ps at global
 # route in full-5, so the design is repaired once more while the test controls are free.
 repair_design -slew_margin 10
+# Setup once more after hold and slew, then hold, which keeps setup: in full-7 the hold
+# buffers came last and took setup to -49.7 ps.
+report_worst_slack -max
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -max_passes 20
+repair_timing -hold -hold_margin $hold_margin
 report_worst_slack -min
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set_case_analysis 0 [get_ports scan_in*]
