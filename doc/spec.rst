@@ -884,17 +884,23 @@ slew limit.
 The routed layout is then written as a final database of its own
 (``routed/`` in the variant's results), extracted by sign-off (``signoff
 --only parasitics``), and repaired on that extraction by the post-route repair
-stage, whose output is the signed layout. The stage removes ``rebuffer`` cells
-that setup repair left in series, repairs slew, setup (5 ps margin) and hold
-(8 ps margin) in function, hold in shift, and slew again, legalizes only the
-new and resized cells, and routes again the nets whose pins changed. The
-rebuffer cells are removed inside the incremental global route by moving each
-cell's loads onto its input net, so that the route sees the merged net change
-and gives it new guides. Removed by ``remove_buffers`` there, the merged routes
-failed with GRT-0703, and removed ahead of the route, the merged nets got no
-guides (full-6). The stage stops if any net has neither a wire nor guides. Its
-detailed route runs in a process of its own (``5_5_reroute``), since it needs
-about 40 GB.
+stage, whose output is the signed layout. The stage reads the extraction of
+both corners before the constraints, since the port delays hang from the
+register nearest the mean clock and that register is chosen when the
+constraints are read, and it estimates every net that it changes from its
+placement. It removes ``rebuffer`` cells that setup repair left in series,
+and every buffer below the driver of two or more buffers in series on the data
+path of a setup miss, and buffers that driver's net again for timing. It then
+repairs slew, setup (5 ps margin) and hold (8 ps margin) in function, hold in
+shift, slew again, and setup and hold once more, legalizes only the new and
+resized cells, and routes again the nets whose pins changed. Buffers are
+removed inside the incremental global route by moving each cell's loads onto
+its input net, so that the route sees the merged net change and gives it new
+guides. Removed by ``remove_buffers`` or ``fully_rebuffer`` there, the merged
+routes failed with GRT-0703, and removed ahead of the route, the merged nets
+got no guides (full-6). The stage stops if any net has neither a wire nor
+guides. Its detailed route runs in a process of its own (``5_5_reroute``),
+since it needs about 40 GB.
 
 
 Budgets
