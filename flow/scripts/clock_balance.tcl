@@ -20,6 +20,17 @@ set balance_reach 25.0
 # wire took 270 with its slew, and three SRAMs then hung from that late net.
 set balance_tap_reach 60.0
 
+# A new tap stood at its tree net's driver until full-7. The static IR drop of full-6's
+# layout peaked at clusters of up to 20 clock cells within about 5 um (2.86% on VDD at
+# balance_tap_586, 3.03% on VSS), where every tap of a net and the net's own buffer stood
+# together. A tap now stands a quarter of the way toward its unit, and at most
+# balance_tap_step from the driver, which spreads a net's taps in their units' directions
+# while the net itself carries little more wire. Halfway (a trial on full-7's placement,
+# with the 12 ps port window below) loaded the tree nets with half of each tap's wire: 218
+# units were early and 202 late after the first round (full-7: 133 and 175), and the
+# balance made 965 taps and 1,005 delay buffers (full-7: 618 and 720).
+set balance_tap_step 10.0
+
 proc balance_wire_delay {length} {
   return [expr {0.69 * 0.0193 * $length * (0.172 * $length / 2 + 1.5)}]
 }
@@ -238,7 +249,7 @@ set balance_delays 0
 set balance_taps_made 0
 set tap_use {}
 proc balance_rounds {rounds} {
-  global balance_window balance_delays balance_taps_made tap_use balance_tap_reach
+  global balance_window balance_delays balance_taps_made tap_use balance_tap_reach balance_tap_step
   set block [ord::get_db_block]
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
@@ -291,7 +302,10 @@ proc balance_rounds {rounds} {
         set cost [expr {$late_by > 0 ? 4 * $late_by : -$late_by}]
         if {$cost < $best_cost} {
           set best_cost $cost
-          set best [list $net $tap_x $tap_y]
+          # a quarter of the way toward the unit, at most balance_tap_step
+          set step [expr {min(0.25, $balance_tap_step / max($length, 0.001))}]
+          set best [list $net [expr {round($tap_x + $step * ($x - $tap_x))}] \
+            [expr {round($tap_y + $step * ($y - $tap_y))}]]
         }
       }
       if {$best eq "" || $best_cost >= 4 * $error} continue
@@ -326,8 +340,10 @@ balance_rounds 4
 # is balanced by its mean. In full-5, 7 of 5,338 stood over 50 ps from the mean at SS, at
 # the far ends of their leaves. Each leaf's port registers that stand over port_window
 # from the target at either corner are moved behind a leaf of their own at their centre,
-# which the rounds below then balance like any other.
-set port_window 20.0
+# which the rounds below then balance like any other. The window was 20 ps until full-7;
+# on full-6's routed layout 3 port registers still stood 50.4 ps from the mean at SS, so the
+# window is now the balance window.
+set port_window 12.0
 set port_inputs {}
 foreach port [all_inputs -no_clocks] {
   if {![regexp {^(scan_|test_mode)} [get_name $port]]} {
