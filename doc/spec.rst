@@ -696,9 +696,14 @@ is moved to the centre of its registers with a buffer left in its old place,
 and every leaf and every gate is held to within 12 ps of the mean register
 arrival, its error taken as the mean of its errors at SS and at FF. An early one gets delay buffers ahead of it. A late one is hung
 from an earlier net of the tree through a buffer of its own, at most two such
-taps to a net. Registers on a tree net that also drives buffers or gates are
-first moved behind a leaf buffer of their own at their centre, so that they
-are balanced like any other leaf (61 nets in full-5).
+taps to a net. A tap is placed a quarter of the way from the net's driver
+toward its unit, and at most 10 um from the driver, so that the taps of one
+net do not pile up on one supply rail. Registers on a tree net that also
+drives buffers or gates are first moved behind a leaf buffer of their own at
+their centre, so that they are balanced like any other leaf (61 nets in
+full-5). Each port register whose clock stands more than 12 ps from the mean
+at either corner, gated ones aside, is then moved behind a leaf of its own,
+since port registers are judged one by one against the 50 ps limit.
 
 The SRAM clock pins are placed on the tree about 40 ps ahead of the registers
 that drive them at the FF corner, where hold binds (about 70 ps at SS). The

@@ -99,3 +99,95 @@ Final layout
     SCAN SHIFT PASS: 17 chains, 19822 flops, 2470 cycles
 
 doc/images/layout.png is drawn from it.
+
+Sign-off of the final layout
+----------------------------
+
+``signoff run signoff/pru.toml -D variant=base -j 7 --record`` on the final layout,
+started at commit cb1db52 (build/signoff/pru). It ended after 3 h 02 min, bound by the
+routing rules check (done at 10,907 s), with a peak of 13.1 GB in one process::
+
+    SIGNOFF FAIL pru (not signed off): 24 passed; failed: electrical; open: ir, slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: bench_throughput_gbps=64 bench_cycles=7033 bench_hit_latency_cycles=6 synth_cells=82318 die_area_um2=71599 core_area_um2=70393 cell_area_um2=15834 wire_length_um=1.2273e+06 power_mw=147.21 period_ns=1 setup_slack_ns=-0.018144 hold_slack_ns=0.003904 ...
+
+``electrical`` failed only on its pending row, which is now removed.
+
+Setup misses only at the enables of the ingress port 1 beat gates' copies, all at SS in
+``func`` (build/signoff/pru/timing/func/SS/setup.rpt), and hold, slew and capacitance pass
+at every corner in both modes::
+
+    OPEN  slack        47 of 48 items passed, 2660 s
+        fail setup/func/SS: -0.018144 ns (at least 0), ing1_valid to u_ingress1.g_slot[3].u_beat2_gate.u_icg_copy7/ENA; 8 of 43295 endpoints miss, by 0.1119 ns in all
+    FAIL  electrical   13 of 14 items passed, 2657 s
+        fail pending/*: nothing fails under the pending row pru:electrical: remove the row
+
+The worst path, from the enable's last gate on::
+
+     2   13.9073    0.1041    0.0502    1.0256 ^ _134736_/Y (NOR2x2_ASAP7_75t_L)
+     5   20.5430    0.0534    0.0514    1.0770 ^ rebuffer25804/Y (BUFx6f_ASAP7_75t_L)
+     9   26.2270    0.0794    0.0583    1.1353 ^ rebuffer25800/Y (BUFx6f_ASAP7_75t_R)
+                    0.1249    0.0348    1.1700 ^ u_ingress1.g_slot[3].u_beat2_gate.u_icg_copy7/ENA (ICGx4_ASAP7_75t_R)
+                    0.0151    0.0011    1.2680 ^ u_ingress1.g_slot[3].u_beat2_gate.u_icg_copy7/CLK (ICGx4_ASAP7_75t_R)
+                             -0.0861    1.1519   library setup time
+                                       -0.0181   slack (VIOLATED)
+
+The rebuilt tree takes 144 ps from the gate's output to the enable, against 178 ps through
+full-7's seven buffers, but its last level drives 26 fF over a long wire, which gives 125
+ps of slew at the enable and 10 ps more ICG setup. The repair's Steiner estimate read the
+same path at +6.5 ps. Loaded with sign-off's extraction, the gate copies' registers stand
+at the mean clock (384 ps at SS, copies' registers 380 to 390 ps), and the copies' clock
+pins about 60 ps ahead of them.
+
+The clock checks judge full-7's tree, which full-8 keeps::
+
+    OPEN  clocks       11 of 16 items passed, 8811 s
+        fail port_skew/func/SS/clk: 0.073682 ns (at most 0.05), u_fetch.r_data[42]$_DFF_P_/CLK at 0.4306, mean 0.3569; 26 of 5338 port registers over
+        fail slew/func/TT: 75.95 ps (at most 60), u_egress.head_body[97]$_DFF_P_/CLK; 14 of 19836 pins over
+        fail port_skew/func/TT/clk: 0.054015 ns (at most 0.05), u_fetch.r_data[42]$_DFF_P_/CLK at 0.3263, mean 0.2723; 24 of 5338 port registers over
+        fail port_skew/func/FF/clk: 0.05145 ns (at most 0.05), u_egress.b_resp[0]$_DFF_P_/CLK at 0.2767, mean 0.2252; 2 of 5338 port registers over
+
+Static IR drop fell from full-6's 2.86% and 3.03% but still misses::
+
+    OPEN  ir           0 of 2 items passed, 9570 s
+        fail drop/VDD: 2.6427 % (at most 2.5), 18.5 mV at clkbuf_9_446__f_clk_regs (136.08, 212.49)
+        fail drop/VSS: 2.7927 % (at most 2.5), 19.5 mV at balance_delay_57623149 (174.771, 105.84)
+
+===========================  ==================  ==================  ==================
+Sign-off item                full-5 final        full-7 final        full-8 final
+===========================  ==================  ==================  ==================
+setup at SS                  -51.7 ps, 167       -49.7 ps, 16        -18.1 ps, 8
+hold                         -2.5 ps             passes              passes
+slew over 320 ps             49 pins             8 pins              none
+port registers at SS         73 ps, 7            not judged          73.7 ps, 26
+clock-pin slew at TT         86.5 ps, 1,644      not judged          76.0 ps, 14
+IR drop VDD, VSS             3.33%, 3.09%        not judged          2.64%, 2.79%
+===========================  ==================  ==================  ==================
+
+Every other check that finished passed: lock, size, design, structure, bench, coverage,
+equiv, placement, gatesim, mutants, crossings, lvs, grid, drc, rtl, parasitics, corners,
+power, sdc, constrained, exceptions and macros; frozen, rebuilt and antenna had nothing to
+judge.
+
+The routing check passed all six of its items (``PASS routing 6 of 6 items passed,
+10907 s``). Its working folder also holds reports of the router's rule checker for two
+windows (build/signoff/pru/routing/tile17.rpt and tile21.rpt) with corner, metal and
+end-of-line spacing markers on M2 and M4. The check did not count them as violations, and
+they were not looked into further.
+
+Next tree stage
+---------------
+
+The tree stage's balance taps now stand a quarter of the way toward their units, at most
+10 um from their net's driver, and port registers over 12 ps from the mean get leaves of
+their own (commit cadeed5). On full-7's placement the stage alone gave, before any
+routing::
+
+    port registers: 5422, 262 over 12.0 ps from the mean moved behind 28 leaves, 297 gated ones left
+    clock balance: 744 new taps, 793 delay buffers
+    [INFO RSZ-0032] Inserted 314 hold buffers.
+    worst slack max -33.54
+
+The densest 5 um square of strong clock buffers (BUFx12f, BUFx16f, BUFx24) holds 17
+of them, against 24 in full-7's tree at the east-edge spot. Placing each tap halfway
+toward its unit made 965 taps, and padding the clock cells by 12 sites in the last
+legalization moved the densest square only from 17 to 16; neither was kept.

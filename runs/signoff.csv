@@ -2,16 +2,16 @@ name,figure,value
 pru,bench_cycles,7033
 pru,bench_hit_latency_cycles,6
 pru,bench_throughput_gbps,64
-pru,cell_area_um2,15324.9
-pru,core_area_um2,72395.5
-pru,die_area_um2,73926
+pru,cell_area_um2,15834.3
+pru,core_area_um2,70392.8
+pru,die_area_um2,71599
 pru,excepted_endpoints,340
 pru,exceptions,9
-pru,hold_slack_ns,-0.002483
+pru,hold_slack_ns,0.003904
 pru,max_delays_ns,11
 pru,period_ns,1
-pru,power_mw,143.806
-pru,setup_slack_ns,-0.051715
-pru,synth_cells,79699
-pru,timed_endpoints,86919
-pru,wire_length_um,1.25729e+06
+pru,power_mw,147.214
+pru,setup_slack_ns,-0.018144
+pru,synth_cells,82318
+pru,timed_endpoints,88147
+pru,wire_length_um,1.2273e+06

@@ -10,35 +10,37 @@ answered with a NACK and logged in a time-tagged fault log that software drains
 over APB. The block is ASAP7, one flat level with 21 SRAM macros, clocked at
 1.0 GHz at SS (0.63 V, 100 C).
 
-![layout of full-7, the final layout after its post-route repair, north up: SRAM macros outlined and named, bank 0 along the north edge and bank 1 along the south, pending buffer pairs in the middle band, standard cells coloured by unit](doc/images/layout.png)
+![layout of full-8, the final layout after its post-route repair, north up: SRAM macros outlined and named, bank 0 along the north edge and bank 1 along the south, pending buffer pairs in the middle band, standard cells coloured by unit](doc/images/layout.png)
 
-The picture is the final layout of full-7 on the 218.79 x 327.25 um outline,
+The picture is the final layout of full-8 on the 218.79 x 327.25 um outline,
 after its post-route repair, drawn by `make picture`
 (scripts/layout_picture.py) from the DEF of its database, without wires or
 power grid. Each pixel takes the colour of the unit with the most cell area in
-it. The placement that full-6 and full-7 share has its density in
+it. The placement that full-6 to full-8 share has its density in
 doc/images/placed.png and its global-route congestion map in
 doc/images/congestion.png, and doc/images/routed.png is full-6's routed layout
 with every wire, drawn by `make final` (flow/scripts/final.tcl).
 
-The design is **not signed off**. The last whole sign-off run is full-5's
-(commit 10afac4, RTL 6576369, runs/full-pass-5.rst), on the 222 x 333 um
-outline: SIGNOFF FAIL with 23 checks passing and setup, hold, slew, clock-pin
-slew, port-register skew and IR drop open. The targets table below gives its
-figures.
+The design is **not signed off**. The last whole sign-off run, of
+full-8's final layout (commit cb1db52, RTL 6e7987d, runs/full-pass-8.rst),
+ended SIGNOFF FAIL after 3 h 02 min with 24 checks passing. `electrical`
+failed only on its pending row, which is now removed since slew and
+capacitance pass everywhere, and setup (-18.1 ps on 8 endpoints), the clock
+checks (port-register skew and clock-pin slew) and IR drop (2.64% on VDD,
+2.79% on VSS) stay open. The targets table below gives its figures.
 
-The seventh full pass (full-7, runs/full-pass-7.rst) keeps full-6's synthesis
-and placement on the outline of the 52% target (die 71,597 um2 against the
-71,600 um2 goal) and rebuilds the clock tree with a 12 ps balance window and
-40 um clock-gate groups. That cut the balance taps from 992 to 618, the delay
-buffers from 1,425 to 720, the gates from 1,538 to 1,289 and the tree's hold
-buffers from 1,580 to 587, and the final layout stands at 52.7% utilization.
-It routed clean (0 violations, 1 h 46 min, peak 39.9 GB). Its post-route
-repair now removes the rebuffer chains inside the incremental global route and
-runs its detailed route as a stage of its own. On the final layout hold passes
-in both modes at every corner, but the repair's hold buffers on ingress data
-inputs took setup to -49.7 ps. No whole sign-off run of full-6 or full-7 has
-been made; the figures so far are in the table after the targets.
+full-8 (runs/full-pass-8.rst) keeps full-7's synthesis, placement, clock tree
+and routed layout on the outline of the 52% target (die 71,599 um2 against the
+71,600 um2 goal) and rebuilds the post-route repair (commit cb1db52). The
+repair now reads sign-off's extraction before the constraints, estimates every
+net that it changes, rebuilds the buffer tree below a setup miss's chain of
+buffers, and repairs setup and hold once more after the last slew repair. Its
+detailed route ended clean in 1 h 01 min (peak 40.9 GB), and the final layout
+stands at 52.7% utilization with 92,546 cells. Against full-7's final layout,
+setup went from -49.7 ps on 16 endpoints to -18.1 ps on 8, slew from 8 pins
+over the limit to none, and hold passes at every corner in both modes. The 8
+setup misses are all enables of the ingress port 1 beat gates' copies (open
+items).
 
 ## RTL freeze
 
@@ -53,44 +55,49 @@ through the ECO flow (eco/).
 
 ## Targets and results
 
-The figures come from the last whole sign-off run, full-5's (commit 10afac4,
-RTL 6576369), unless the row names another run.
+The figures come from the whole sign-off run of full-8's final layout
+(commit cb1db52, RTL 6e7987d, runs/full-pass-8.rst), unless the row names
+another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput on the sustained workload | 64 GB/s | 64.0 GB/s | bench `+test=workload`, RTL 6576369, sign-off of full-5 |
+| Throughput on the sustained workload | 64 GB/s | 64.0 GB/s | bench `+test=workload`, sign-off of full-8 |
 | Hit latency | 7 cycles | 6 cycles | bench `+test=latency`, same |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass: 99.7% lines, 99.2% branches, 96.7% of mutants and 90% of control mutants | sign-off of full-5 |
-| Gate-level simulation, equivalence, structure, crossings, rtl | pass | pass | sign-off of full-5 (structure with the allowances in signoff/pru.toml) |
+| Power at the workload | none (the IR limit is judged at it) | 147.2 mW | sign-off of full-8 |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass | sign-off of full-8 (full-5: 99.7% lines, 99.2% branches, 96.7% of mutants, 90% of control mutants) |
+| Gate-level simulation, equivalence, structure, crossings, rtl | pass | pass | sign-off of full-8 (structure with the allowances in signoff/pru.toml) |
 | Four-state reset simulation | no unknown control output | pass (2,874 samples) | `make four-state`, RTL 6576369 |
-| Setup at SS, `func`, extracted | WNS 0 | -51.7 ps, 167 endpoints, TNS -1.48 ns | sign-off of full-5 |
-| Hold, extracted | 0 | -2.5 ps at SS and -0.2 ps at FF, one endpoint each, in both modes | same |
-| Slew | 320 ps | 49 pins over at SS in `func`, worst 713 ps on a scan link | same |
-| Port registers from the mean clock | 50 ps at each corner | 73 ps at SS (7 of 5,338 over), 61 ps at TT, 55 ps at FF | sign-off of full-5 |
-| Clock-pin slew at TT | 60 ps | 86.5 ps, 1,644 of 19,655 pins over | sign-off of full-5 |
-| Static IR drop at the workload's power | 2.5% | 3.33% on VDD, 3.09% on VSS, at 144 mW | sign-off of full-5 |
-| Global-route overflow, router violations | 0, 0 | 0, 0 | full-5 |
-| DRC and LVS of the GDS | clean | pass | sign-off of full-5 |
-| Standard cells | about 50,000 (locked plan 100,000). The specification corrects this estimate to about 82,000 after synthesis and 92,000 in the layout, with 16 miss entries. | 79,699 after synthesis, 88,724 in the final layout | full-5 |
-| Utilization (cells, taps and macros over the core) | 52% at the final outline | 50.6% (36,618 um2 of 72,396) | `make check-final`, full-5 |
+| Setup at SS, `func`, extracted | WNS 0 | -18.1 ps, 8 endpoints, TNS -0.11 ns, all at the ingress port 1 beat gates' enables | sign-off of full-8 |
+| Hold, extracted | 0 | +3.9 ps, passes in both modes at every corner | same |
+| Slew, capacitance | 320 ps, Liberty | pass | same |
+| Port registers from the mean clock | 50 ps at each corner | 73.7 ps at SS (26 of 5,338 over, `u_fetch.r_data[42]`), 54.0 ps at TT (24), 51.5 ps at FF (2) | same |
+| Clock-pin slew at TT | 60 ps | 76.0 ps, 14 of 19,836 pins over (`u_egress.head_body[97]`) | same |
+| Static IR drop at the workload's power | 2.5% | 2.64% on VDD (at `clkbuf_9_446__f_clk_regs`), 2.79% on VSS (at a balance delay buffer) | same |
+| Routing rules, opens and shorts | none | pass (6 of 6 items) | same |
+| DRC and LVS of the GDS | clean | pass | same |
+| Global-route overflow, router violations | 0, 0 | 0, 0, and 0 after the repair's own route | full-7 and full-8 flow logs |
+| Die area | at most 71,600 um2 | 71,599 um2 (218.79 x 327.25 um) | sign-off of full-8 (goals) |
+| Standard cells | about 50,000 (locked plan 100,000). The specification corrects this estimate to about 82,000 after synthesis and 92,000 in the layout, with 16 miss entries. | 82,318 after synthesis, 92,546 in the final layout | full-8 |
+| Utilization (cells, taps and macros over the core) | 52% within 1 point | 52.7% | `make check-final`, full-8 |
 | SLVT share of cells | at most 35% | 0% | same |
-| Scan shift through every chain | 17 chains | 17 of 17 (19,641 flops, 2,448 cycles) on the final netlist | `make scan-shift`, full-5 |
+| Scan shift through every chain | 17 chains | 17 of 17 (19,822 flops, 2,470 cycles) on the final netlist | `make scan-shift`, full-8 |
 
-### full-6 and full-7 so far
+### Earlier passes
 
-| Item | Target | full-6 | full-7 | Run |
+| Item | full-5 (whole run) | full-6 | full-7 | full-8 (whole run) |
 |---|---|---|---|---|
-| Die area | at most 71,600 um2 | 71,597 um2 (218.79 x 327.25 um) | same | flow/config.mk |
-| Utilization of the final layout | 52% within 1 point | 53.1% routed, fails | 52.7% routed and final, passes | `make check-final` |
-| Cells | about 82,000 after synthesis, 92,000 in the layout | 82,318, 94,047 routed | 82,318, 92,504 routed, 92,537 final after repair | flow |
-| Global-route overflow, router violations | 0, 0 | 0, 0 | 0, 0, and 0 after repair after repair | flow |
-| Setup at SS, `func`, extracted | WNS 0 | -51.2 ps, 53 endpoints, before repair | -21.0 ps, 6 endpoints, before repair; -49.7 ps, 16 endpoints, TNS -0.31 ns after repair, from hold buffers on `ing0_data` inputs after repair | `signoff --only parasitics,slack,electrical` |
-| Hold, extracted | 0 | -4.0 ps at FF in `shift`, before repair | -13.8 ps at FF in `shift`, -7.9 ps in `func`, before repair; passes after repair (+3.7 ps) after repair | same |
-| Slew | 320 ps | 69 pins over, worst 398 ps, before repair | 2 pins over, worst 335 ps, before repair; 8 pins over, worst 426 ps, after repair (hold buffers on long wires) after repair | same |
-| Static IR drop at the workload's power | 2.5% | 2.86% on VDD, 3.03% on VSS | not judged | `signoff --only ir,clocks` on full-6 routed |
-| Clock-pin slew at TT | 60 ps | 68.4 ps, 7 of 19,836 pins over | not judged | same |
-| Port registers from the mean clock | 50 ps at each corner | 50.4 ps at SS (3 over); TT and FF pass | not judged | same |
-| Scan shift through every chain | 17 chains | 17 of 17 on the routed netlist | 17 of 17 (19,822 flops, 2,470 cycles) on the final netlist | `make scan-shift` |
+| Outline | 222 x 333 um | 218.79 x 327.25 um | same | same |
+| Setup at SS | -51.7 ps, 167 endpoints | -51.2 ps routed | -21.0 ps routed, -49.7 ps final | -18.1 ps final, 8 endpoints |
+| Hold | -2.5 ps | -4.0 ps routed | passes final | passes |
+| Slew over 320 ps | 49 pins | 69 pins routed | 8 pins final | none |
+| Port registers at SS | 73 ps, 7 over | 50.4 ps, 3 over | not judged | 73.7 ps, 26 over |
+| Clock-pin slew at TT | 86.5 ps, 1,644 over | 68.4 ps, 7 over | not judged | 76.0 ps, 14 over |
+| IR drop VDD, VSS | 3.33%, 3.09% | 2.86%, 3.03% | not judged | 2.64%, 2.79% |
+| Records | runs/full-pass-5.rst | runs/full-pass-6.rst | runs/full-pass-7.rst | runs/full-pass-8.rst |
+
+full-7 and full-8 share full-7's clock tree, so the clock and IR figures of full-8 are
+those of full-7's tree: 40 um gate groups and 618 balance taps, against full-6's 32 um
+groups and 992 taps.
 
 ## Layout of the repository
 
@@ -122,7 +129,7 @@ a SIGNOFF PASS from `signoff` counts as signed off.
 | `make ci` | the test command: lock, design, bench, coverage and mutants, the proofs, the flow through placement, the early constraint check, the floorplan and scan check, and the four-state reset simulation |
 | `make bench` | `signoff run signoff/pru.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis through scan stitching, with the placed design's checks |
-| `make final` | clock tree, global and detailed routing, fill, the routed layout as a database of its own (routed/), sign-off's extraction of it (`signoff --only parasitics`), the post-route repair on that extraction (`5_4_repair`: rebuffer chains removed inside the incremental global route, slew, setup, hold in function and shift, slew again, legalized, routed globally again, and stopped if any net has neither a wire nor guides), its detailed route in a process of its own (`5_5_reroute`), and the final database, netlist and GDS. Each detailed route needs about 40 GB, so nothing else heavy may run beside it |
+| `make final` | clock tree, global and detailed routing, fill, the routed layout as a database of its own (routed/), sign-off's extraction of it (`signoff --only parasitics`), the post-route repair on that extraction (`5_4_repair`: the extraction read before the constraints and every changed net estimated from its placement, rebuffer chains and the buffers below a setup miss's chain removed inside the incremental global route and that net buffered again for timing, slew, setup, hold in function and shift, slew again, setup and hold once more, legalized, routed globally again, and stopped if any net has neither a wire nor guides), its detailed route in a process of its own (`5_5_reroute`), and the final database, netlist and GDS. Each detailed route needs about 40 GB, so nothing else heavy may run beside it |
 | `make views` | the hand-off views of the variant's final layout in its results folder, under views/: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of each mode. The layout is taken as it stands, and `make final views` rebuilds it first |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off run, and the project's checks (floorplan, utilization and SLVT share, scan shift, four-state, proofs) |
 | `make eco-src`, `make eco-bench` | the low-credit revision's RTL and testbench, made by applying the patches in eco/ to a copy in build/eco/src, and its bench (`signoff run signoff/pru_eco.toml --only lock,design,bench`) |
@@ -151,42 +158,42 @@ over the 20 minutes aimed at, bound by timing-driven global placement (about
 
 ## Open items
 
-- No whole sign-off run of full-6 or full-7 exists. A whole run took 3 h 16
-  min on this machine for full-5, bound by three checks of about 3 h each
-  (routing, the timing audit behind clocks, and IR drop), and full-7's flow
-  took about 4 h from the clock tree to the final layout (tree and global
-  route 1 h, detailed route 1 h 46 min, the routed layout's extraction 25
-  min, the repair 10 min and its detailed route 1 h 05 min, peak 42.9 GB). So `make signoff`
-  from a clean checkout does not fit in one session here, and its wall time
-  is not measured.
+- `make signoff` from a clean checkout does not fit in one session here, and
+  its wall time is not measured. The whole sign-off run of full-8's final
+  layout took 3 h 02 min at 7 cores (peak 13.1 GB in one process), bound by the routing rules check,
+  IR drop (done after 2 h 40 min) and the timing audit behind clocks (2 h 27
+  min), and the flow from the clock tree to the final layout takes about 4 h
+  (tree and global route 1 h, detailed route 1 h 46 min, the routed layout's
+  extraction 25 min, the repair 15 min and its detailed route 1 h 01 min, peak
+  40.9 GB).
 - Setup misses at the enables of the ingress port 1 beat gates' copies
-  (`ing1_valid` to `u_ingress1.g_slot[3].u_beat2_gate.u_icg_copy20/ENA`):
-  -21.0 ps on full-7's routed layout, -49.7 ps, 16 endpoints, TNS -0.31 ns after repair, from hold buffers on `ing0_data` inputsOPEN. The enable has about 115 ps
-  less than a register input, since the copies' clock pins sit one gate delay
-  ahead of their registers and the ICG's setup is 76 ps, and the buffer tree
-  that reaches the gate's 21 copies takes 160 ps of it (runs/full-pass-7.rst).
-  Fewer, larger groups for the gates whose enables come from a port, or a
-  copy of the enable's last gate for each group of copies, is the next
-  attempt.
-- The post-route repair's hold buffers broke setup and slew on the final
-  layout of full-7: a weak hold buffer (`HB4xp67`) on the path from
-  `ing0_data[241]` to its beat register drives a long wire at 269 ps of slew
-  and 221 ps of delay, which gives -49.7 ps of setup at SS (16 endpoints,
-  TNS -0.31 ns) and 8 slew misses at SS (worst 426 ps). The repair's own
-  timing reads the new nets on the global route's estimate and does not
-  repair setup again after hold. A second round on the final layout's
-  extraction, and setup and slew repaired after hold inside each round, is
-  the next step (runs/full-pass-7.rst, Sign-off of the final layout).
-- Hold on full-7's routed layout before repair: -13.8 ps at FF in `shift`
-  (scan inputs) and -7.9 ps at FF in `func` (18 and 16 endpoints), passes after repair (+3.7 ps)OPEN.
-- Static IR drop on full-6's routed layout is 2.86% on VDD and 3.03% on VSS
-  against 2.5%. The SRAM grid took the tag SRAMs out of the worst points; the
-  worst spots are now clusters of clock cells (up to 20 within 5 um), because
-  the leaf balance puts every new tap at the driver of the tree net it hangs
-  from. full-7 has 618 taps against 992, and is not yet judged.
-- Clock-pin slew at TT is 68.4 ps on 7 pins and port-register skew 50.4 ps on
-  3 registers at SS on full-6 (limits 60 ps and 50 ps); full-7's tree is not
-  yet judged.
+  (`ing1_valid` to `u_ingress1.g_slot[3].u_beat2_gate.u_icg_copy7/ENA`):
+  -18.1 ps at SS on 8 endpoints (TNS -0.11 ns) on full-8's final layout. The
+  input arrives 450 ps after the mean clock, the enable's logic takes 190 ps,
+  and the rebuffered tree to the gate's 20 copies 144 ps (two BUFx6f levels,
+  125 ps of slew at the enable). The copy's clock pin sits about 60 ps ahead
+  of its registers, which are at the mean clock, and the ICG's setup is 86 ps.
+  Three attempts have narrowed it: 40 um gate groups (full-7, -21.0 ps routed),
+  rebuffer chains removed in the post-route repair (full-7's final layout,
+  -35.0 ps at these endpoints), and the enable's tree rebuilt for timing
+  (full-8, -18.1 ps). The repair's estimate of the rebuilt tree read +6.5 ps,
+  so its routed wires cost about 25 ps more than their Steiner estimate. A
+  copy of the enable's last gates for each group of copies, placed with the
+  group, is the next attempt (runs/full-pass-8.rst).
+- Port registers stand up to 73.7 ps from the mean clock at SS (26 of 5,338,
+  `u_fetch.r_data[42]`), 54.0 ps at TT and 51.5 ps at FF, and clock pins reach
+  76.0 ps of slew at TT on 14 pins (`u_egress.head_body[97]`), on full-7's
+  tree (full-6: 50.4 ps on 3 registers, 68.4 ps on 7 pins). The 40 um gate
+  groups made the slew worse. The tree stage now holds port registers to 12 ps
+  from the mean at its estimate (20 before) and spreads the balance taps
+  (commit cadeed5, judged at the tree stage only: 744 taps, and the
+  densest spot of strong clock buffers holds 17 within 5 um against 24). A
+  buffer under each gate copy whose group spans over about 30 um is the next
+  attempt for the clock-pin slew.
+- Static IR drop is 2.64% on VDD and 2.79% on VSS against 2.5% on full-7's
+  tree (full-6: 2.86% and 3.03%). The worst spots are clock cells, a leaf
+  buffer in the north half (`clkbuf_9_446__f_clk_regs` at 136, 212 um) and a
+  balance delay buffer near the east edge (174.8, 105.8 um).
 - The flow's `read_constraints` reads the SDC inside
   `sta::with_output_to_variable`, which would hide an error raised in the
   SDC; the early check and sign-off read it on their own. Changing it
