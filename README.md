@@ -42,6 +42,11 @@ over the limit to none, and hold passes at every corner in both modes. The 8
 setup misses are all enables of the ingress port 1 beat gates' copies (open
 items).
 
+The tree stage has changed since full-8 (commit cadeed5: balance taps spread
+toward their units, port registers held to 12 ps), so `make final` at the head
+of main rebuilds from the clock tree. That stage has been judged on its own
+only (runs/full-pass-8.rst, Next tree stage).
+
 ## RTL freeze
 
 The RTL was frozen at commit 6576369. One change has been made since, with
