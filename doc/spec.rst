@@ -691,10 +691,21 @@ within the cycle, so they are the tightest paths of the tree stage. The slot
 decode and the registered ready are combined first, and the two port inputs
 meet the result last, through two gates.
 
-After the tree, every leaf buffer more than 25 um from one of its registers
-is moved to the centre of its registers with a buffer left in its old place,
-and every leaf and every gate is held to within 12 ps of the mean register
-arrival, its error taken as the mean of its errors at SS and at FF. An early one gets delay buffers ahead of it. A late one is hung
+The tree builder adds no dummy loads. In full-8 it hung 292 inverters and
+buffers without outputs on the leaves, up to 58 um from the leaf's registers,
+and a leaf moved to the centre of its loads then stood halfway between its
+registers and such an inverter (75.9 ps of clock-pin slew at TT).
+
+After the tree, every leaf buffer of ``clk`` and of ``pclk`` more than 25 um
+from one of its registers is moved to the centre of its registers with a
+buffer left in its old place, and every leaf and every gate of ``clk`` is held
+to within 12 ps of the mean register arrival, its error taken as the mean of
+its errors at SS and at FF. A gate whose enable comes from an ingress port is
+aimed 20 ps behind the mean. Its enable is checked at the gate's clock pin,
+which leads the gate's registers by the gate's own delay, and the ingress
+ports leave it only 550 ps of the cycle (the worst setup miss of full-8, -18.1
+ps at SS, was such an enable). An early leaf or gate gets delay buffers ahead
+of it. A late one is hung
 from an earlier net of the tree through a buffer of its own, at most two such
 taps to a net. A tap is placed a quarter of the way from the net's driver
 toward its unit, and at most 10 um from the driver, so that the taps of one

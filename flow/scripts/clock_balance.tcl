@@ -43,11 +43,11 @@ proc is_clock_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
 }
 
-# every buffer and clock gate of the clk tree, with the nets that each drives
-proc balance_tree {} {
+# every buffer and clock gate of a clock's tree (clk unless named), with the nets that each drives
+proc balance_tree {{port clk}} {
   set block [ord::get_db_block]
   set found {}
-  set queue [list [[$block findBTerm clk] getNet]]
+  set queue [list [[$block findBTerm $port] getNet]]
   while {[llength $queue]} {
     set queue [lassign $queue net]
     foreach iterm [$net getITerms] {
@@ -72,6 +72,8 @@ proc register_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
+    # a register's clock pin, so no stray inverter counts as a register
+    if {[[$iterm getMTerm] getName] ne "CLK"} continue
     set inst [$iterm getInst]
     if {[is_clock_buffer $inst] || [is_clock_gate $inst] || [[$inst getMaster] isBlock]} continue
     lappend sinks $iterm
@@ -93,10 +95,12 @@ proc other_sinks {net} {
   return $sinks
 }
 
-# leaves to their registers
+# leaves to their registers, on both clocks' trees: full-8's worst pclk leaf stood at one end
+# of its registers, 53 um from the farthest, and gave 64.0 ps of clock-pin slew at TT.
 set block [ord::get_db_block]
 set leaves_moved 0
-dict for {name net} [balance_tree] {
+foreach leaf_clock {clk pclk} {
+dict for {name net} [balance_tree $leaf_clock] {
   set inst [$block findInst $name]
   if {![is_clock_buffer $inst]} continue
   set sinks [register_sinks $net]
@@ -120,6 +124,7 @@ dict for {name net} [balance_tree] {
     -buffer_name leaf_feed_$leaves_moved -net_name leaf_feed_$leaves_moved
   $inst setLocation $centre_x $centre_y
   incr leaves_moved
+}
 }
 puts "clock leaves brought to their registers: $leaves_moved"
 
@@ -185,6 +190,19 @@ proc balance_units {} {
   return $units
 }
 
+# where a unit's input stands; a pin without shapes stands for its cell's centre
+proc unit_input_location {name input} {
+  set inst [[ord::get_db_block] findInst $name]
+  lassign [[$inst findITerm $input] getAvgXY] found x y
+  if {!$found} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    puts "clock balance: $name/$input has no shapes, placed at [$inst getPlacementStatus] $x $y"
+  }
+  return [list $x $y]
+}
+
 proc mean_arrival {iterms corner} {
   set total 0.0
   set count 0
@@ -233,6 +251,48 @@ proc balance_targets {} {
   return $targets
 }
 
+# A clock gate's enable is checked at the gate's clock pin, which leads the gate's registers by
+# the gate's own delay, so a gate whose registers sit at the target gives its enable that
+# much less than a register would have. The worst setup misses of full-7 and full-8 were
+# such enables fed from ports (ing1_valid to the ingress port 1 beat gates, -18.1 ps at SS
+# in full-8, whose copy's clock pin stood 119 ps ahead of the port budgets' reference
+# register). A gate whose enable comes from an ingress port, which leaves it 550 ps of the
+# cycle, is aimed enable_skew later, so its registers launch and capture that much later,
+# which the repair after the tree times. The
+# gated registers stay well inside the port registers' 50 ps from the mean. Aiming by the
+# enables' slack on the first estimate after the tree was tried: every enable misses there
+# ahead of the balance and the repair, so nearly every gate (1,159) was aimed late.
+set enable_skew 20.0
+set unit_offsets {}
+proc enable_offsets {} {
+  global enable_skew unit_offsets
+  set inputs [get_ports ing* -filter "direction == input"]
+  set fed {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {[$pin instance] eq "NULL" || ![string match */ENA [get_full_name $pin]]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[is_clock_gate $inst]} {
+      dict set fed [$inst getName] 1
+    }
+  }
+  set offsets {}
+  dict for {name unit} [balance_units] {
+    if {[lindex $unit 0] eq "CLK" && [dict exists $fed $name]} {
+      dict set offsets $name $enable_skew
+    }
+  }
+  set unit_offsets $offsets
+  puts [format "clock gates with enables from the ingress ports aimed %.0f ps late: %d" $enable_skew [dict size $offsets]]
+}
+
+proc unit_offset {name} {
+  global unit_offsets
+  if {[dict exists $unit_offsets $name]} {
+    return [dict get $unit_offsets $name]
+  }
+  return 0.0
+}
+
 # A unit's error is the mean of its errors at the two corners. Balanced at the fast corner
 # alone (full-5), a gate copy's registers came 36 ps ahead of their launchers at SS, since a
 # gate and the two buffers it stands for scale differently between the corners.
@@ -259,7 +319,7 @@ proc balance_rounds {rounds} {
     set late {}
     dict for {name unit} [balance_units] {
       lassign $unit input pins
-      set error [balance_error $pins $targets]
+      set error [expr {[balance_error $pins $targets] - [unit_offset $name]}]
       if {$error < -$balance_window} {
         lappend early [list $name $input $error]
       } elseif {$error > $balance_window} {
@@ -274,12 +334,16 @@ proc balance_rounds {rounds} {
     # An early unit gets one delay buffer a round for each 10 ps that it leads by.
     foreach item $early {
       lassign $item name input error
-      lassign [[[$block findInst $name] findITerm $input] getAvgXY] found x y
+      lassign [unit_input_location $name $input] x y
       set count [expr {max(1, int(-$error / 10.0))}]
       for {set i 0} {$i < $count} {incr i} {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/$input] \
-          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-          -buffer_name balance_delay_$balance_delays -net_name balance_delay_$balance_delays
+        if {[catch {insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/$input] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name balance_delay_$balance_delays -net_name balance_delay_$balance_delays} message]} {
+          set inst [$block findInst $name]
+          puts "clock balance: no delay buffer at $name/$input ($x $y, [$inst getPlacementStatus] at [$inst getLocation], error $error): $message"
+          break
+        }
         incr balance_delays
       }
     }
@@ -290,7 +354,7 @@ proc balance_rounds {rounds} {
       lassign $item name input error
       set pin [get_pins $name/$input]
       set aim [expr {[clock_arrival $pin fast clk] - $error}]
-      lassign [[[$block findInst $name] findITerm $input] getAvgXY] found x y
+      lassign [unit_input_location $name $input] x y
       set best ""
       set best_cost 1e9
       foreach tap $taps {
@@ -334,6 +398,7 @@ proc balance_rounds {rounds} {
   }
 }
 
+enable_offsets
 balance_rounds 4
 
 # Port registers are judged one by one against the mean clock at every corner, while a unit

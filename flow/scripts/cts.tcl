@@ -53,8 +53,15 @@ set clock_nets {}
 foreach port {clk pclk} {
   lappend clock_nets [[[ord::get_db_block] findBTerm $port] getNet]
 }
+# The tree builder's dummy loads are left out. In full-8 it hung 292 inverters and buffers with no
+# output on the leaves (up to CKINVDCx20) to even its own levels, which the balance below
+# redoes anyway. They stood where its clusters put them, up to 58 um from the leaf's
+# registers, and the leaves brought to their registers took them into their centre: the
+# leaf of u_egress.head_body[97] stood halfway between its registers and a dummy inverter
+# 115 um apart and gave the worst clock-pin slew at sign-off (75.9 ps at TT against 60).
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
-  -obstruction_aware -repair_clock_nets -clk_nets [lmap net $clock_nets {$net getName}]
+  -obstruction_aware -repair_clock_nets -dont_use_dummy_load \
+  -clk_nets [lmap net $clock_nets {$net getName}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
