@@ -904,7 +904,13 @@ stage, whose output is the signed layout. The stage reads the extraction of
 both corners before the constraints, since the port delays hang from the
 register nearest the mean clock and that register is chosen when the
 constraints are read, and it estimates every net that it changes from its
-placement. It removes ``rebuffer`` cells that setup repair left in series,
+placement. Every clock-gate enable with less than 10 ps of setup slack is
+driven locally: the buffers below its driving gate are removed, each group of
+at most six enables within 20 um gets a buffer at its centre, and the gate's
+net is buffered again for timing. In full-8 the last net of such an enable
+spread over 20 gate copies and reached their enable pins at 125 ps of slew,
+where the gate's setup time is 86 ps at SS. The stage also removes
+``rebuffer`` cells that setup repair left in series,
 and every buffer below the driver of two or more buffers in series on the data
 path of a setup miss, and buffers that driver's net again for timing. It then
 repairs slew, setup (5 ps margin) and hold (8 ps margin) in function, hold in

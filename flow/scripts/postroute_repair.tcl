@@ -159,7 +159,6 @@ proc setup_miss_drivers {limit} {
   }
   return $drivers
 }
-set drivers [setup_miss_drivers 1000]
 
 # every buffer below a net, parents first, with nets that drive a port left alone
 proc buffer_tree {root} {
@@ -178,6 +177,119 @@ proc buffer_tree {root} {
     }
   }
   return $found
+}
+# Clock-gate enables that miss or nearly miss setup are driven locally. In full-8 the enable of
+# the ingress port 1 beat gates reached its 20 gate copies from two buffers, and the last net,
+# spread over the copies' span, reached the enable pins at 125 ps of slew on sign-off's
+# extraction, where the gate's setup time is 86 ps at SS (about 60 ps at 40 ps of slew). The
+# buffers below such an enable's driver are removed, each group of at most enable_group
+# enables within enable_span gets a buffer of its own at its centre, and the driver's net is
+# then buffered again for timing. A copy of the driving gate for each group was tried on
+# full-8's routed layout instead: 76 copies loaded the gates' inputs and setup read -68 ps.
+set enable_margin 10.0
+set enable_group 6
+set enable_span [ord::microns_to_dbu 20.0]
+proc enable_groups {pins} {
+  if {[llength $pins] <= 1} {
+    return [list $pins]
+  }
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lappend xs [lindex $pin 1]
+    lappend ys [lindex $pin 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] <= $::enable_group && $width + $height <= $::enable_span} {
+    return [list $pins]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $pins]
+  set cut [expr {[llength $sorted] / 2}]
+  return [concat [enable_groups [lrange $sorted 0 [expr {$cut - 1}]]] \
+    [enable_groups [lrange $sorted $cut end]]]
+}
+
+# the driver of a pin's net, through buffers
+proc enable_root {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      return NULL
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return $driver
+    }
+    set iterm [$inst findITerm A]
+  }
+}
+
+set enable_roots {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+  if {$slack eq "" || $slack >= $enable_margin} continue
+  set root [enable_root [$inst findITerm ENA]]
+  if {$root eq "NULL"} continue
+  if {[regexp {^(SDF|DFF|ICG|fakeram)} [[[$root getInst] getMaster] getName]]} continue
+  dict set enable_roots [[$root getInst] getName]/[[$root getMTerm] getName] $root
+}
+set enable_buffers 0
+set enable_buffers_removed 0
+set enable_drivers {}
+dict for {name root} $enable_roots {
+  set net [$root getNet]
+  foreach inst [buffer_tree $net] {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr enable_buffers_removed
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend merged [$net getName]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "ENA"} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  foreach group [enable_groups $sinks] {
+    if {[llength $group] < 2} continue
+    set x [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 2}]] / [llength $group]}]
+    set loads [lmap pin $group {sta::find_pin [[[lindex $pin 0] getInst] getName]/ENA}]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name enable_buffer_$enable_buffers -net_name enable_net_$enable_buffers
+    lappend merged enable_net_$enable_buffers
+    incr enable_buffers
+  }
+  set ::driver_pins($name) [sta::find_pin $name]
+  lappend enable_drivers $name
+}
+puts "clock-gate enables: [dict size $enable_roots] drivers, $enable_buffers_removed buffers removed, $enable_buffers group buffers"
+
+set drivers [setup_miss_drivers 1000]
+foreach name $enable_drivers {
+  dict unset drivers $name
 }
 set rebuffered {}
 set tree_buffers_removed 0
@@ -207,6 +319,7 @@ dict for {name buffers} $drivers {
     lappend rebuffered $name
   }
 }
+lappend rebuffered {*}$enable_drivers
 puts "setup misses: [dict size $drivers] drivers of buffers in series, $tree_buffers_removed buffers below them removed, [llength $rebuffered] to rebuffer ($rebuffered)"
 
 # The merged nets are estimated on top of the extraction. The estimator's state is set up by
