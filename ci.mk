@@ -24,6 +24,12 @@ proofs:
 	python3 tests/proofs/ctxq_flag_reset.py
 	python3 tests/proofs/pending_reread.py
 
+# Mutant 18's whole-unit proof with its list invariants. It is kept out of ci while some of its
+# groups run into their time limit, each of which fails it.
+.PHONY: proofs-open
+proofs-open:
+	python3 tests/proofs/pending_lists.py
+
 # The parts of ci run side by side at fixed core counts, 14 of the 15 at most. Each is a make
 # of its own, logged to build/ci/PART.log, and a failed part stops no other.
 CI_LOGS = build/ci
