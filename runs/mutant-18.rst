@@ -73,6 +73,8 @@ reread    none                       pass      undecided: base case holds, induc
 no_reset  reset assumption left out  fail      fails at step 1                              30 s
 ========  =========================  ========  ===========================================  =====
 
+On the RTL of commit 0bc88b7 the same script gives the same results in 81 s and 18 s.
+
 ::
 
   SBY 19:34:27 [reread] summary: engine_0 (smtbmc yices) returned pass for basecase
@@ -102,13 +104,171 @@ a time-out or a crash fails it whether or not the row is there. The script also 
 1 on a copy of the tree whose macro model returned the written word
 (``rd_out <= we_in ? wd_in : mem[addr_in];``).
 
+Why the induction step fails
+----------------------------
+
+The counterexample of the induction step on commit 0bc88b7 watches entry 60. In its first
+step the ghost bit already says that entry 60 was read since its last write, while entry 60
+is not free in ``u_pending`` and is on its way to a replay. In the third core cycle it is on
+offer (``u_mshr.rp_index[1]`` = 60), bank 1 grants the replay, and the paste passes stages 2
+and 3 (``s2_index`` and ``s3_index`` = 60, kind 2) to read the entry in stage 4 in the last
+step. A run cannot reach this state, because an index that is picked for a replay was written
+by its park. The property says nothing about entries that wait in a list or in the offer
+registers, so induction cannot rule out a read-marked entry there.
+
+Ruling it out needs the shape of the lists. An index of bank 1 is free, in the list of exactly
+one miss entry, or in a replay in stages 2 to 4. A list runs from its head to its tail
+through the link array without a cycle, and every index in a list other than a parked flush
+has been written since its last read. These facts rest in turn on the reservation counts (a
+park always finds a free index, and an allocation a free miss entry), on one miss entry per
+window, and on the lookups in cycles 3 and 4, whose registered entry, tail and list flag must
+still match the miss entry that they park on.
+
+The list invariants
+-------------------
+
+``tests/proofs/pending_lists.v`` states these facts as 18 groups of assertions in the copy of
+``rtl/pru.v``. It reads the units' registers by hierarchical names, which the slang front end
+accepts, and keeps ghost state beside the design: for each pending index of bank 1 whether it
+is in a list, the miss entry that owns it and its place from the head, and for each miss
+entry the length of its list. The ghost state follows the design's own events (bank 1's
+pending allocation, the miss allocation, the park's entry and the replay grant) and is cleared
+by the core reset.
+
+=================  ==============================================================================
+group              assertion
+=================  ==============================================================================
+``ok_read``        the property: a read of bank 1's pending pair finds its entry written since
+                   its last read (all 64 entries at once)
+``ok_used``        the count of used pending indexes up to each index matches the free bits
+``ok_pend_count``  bank 1's pending count in the reserve, its returns in flight, the lookups in
+                   cycles 2 and 3 and the used indexes add up to 64
+``ok_valid_upto``  the counts of valid and of just released miss entries up to each entry match
+                   the entry bits, and no entry is both
+``ok_miss_count``  the miss count in the reserve, the returns and releases in flight, the lookups
+                   in cycles 2 and 3 of both banks and the valid entries add up to 16
+``ok_unique``      no two valid miss entries hold one window
+``ok_lookup``      per bank, the lookups carry their bank's windows, the entry found in cycle 2 is
+                   still valid with the window in cycle 3, a lookup that found none meets no
+                   valid entry with its window, and the entry claimed by the lookup ahead is
+                   valid with that lookup's window
+``ok_lookup1``     bank 1's park links to the tail of its entry's list, or, where a replay has
+                   emptied the list since cycle 2, to an index that is no longer in a list
+``ok_offer``       per bank, the picked and offered entries are valid, non-empty and of the bank,
+                   and are two different entries
+``ok_offer1``      bank 1's picked and offered indexes are their entries' heads, and the offer's
+                   flush flag is the one stored for its index
+``ok_flight``      bank 1's replays in stages 2 to 4 hold indexes that are neither free nor in a
+                   list, each a different one, a park in stage 4 holds an index in a list, and
+                   paste replays in stages 2 and 3 hold written entries
+``ok_free``        an index in a list is not free
+``ok_owner``       an index in a list belongs to a valid, non-empty miss entry of bank 1
+``ok_ends``        a non-empty miss entry of bank 1 has its head at place 0 and its tail at the
+                   last place of its own list
+``ok_link``        the link of an index other than its list's tail leads to the next place of
+                   the same list
+``ok_rank``        an index's place is less than its list's length
+``ok_members``     no two indexes of one list have the same place
+``ok_unread``      an index in a list, other than a parked flush or the park being written, has
+                   been written since its last read
+=================  ==============================================================================
+
+A popcount over the 64 free bits made the solver stall. The counts are therefore kept per
+position (the used indexes at or below each index, the valid entries at or below each entry)
+and updated by the same events, so that each step of a count is checked bit by bit.
+
+The strengthened proof
+----------------------
+
+``tests/proofs/pending_lists.py`` (``make proofs-open``, outside CI) runs one SymbiYosys task
+per group. Each task asserts its group and assumes that all 18 groups held in the step before
+(``proof_history``). When every task passes, the groups hold together on every reachable
+state, by induction over the steps: the base case of each task covers the start from reset,
+and its induction step shows the group from all groups one step earlier. The depth is 2 steps
+with the core clock toggling at every step, on ``smtbmc yices``.
+
+To keep the solver's problem small, the ingress ports, egress, fetch, sender responses,
+status, fault log and APB units are replaced by their port lists, so their outputs are free
+in every step. This only adds behaviours, since any sequence that the real units can drive is
+among them. The banks, the miss entries, the pending buffer and the reserve are kept whole.
+The macros return any word and the clock-gate cell is its latch and AND, as before. Remaining
+undefined values are made free in every step (``setundef -anyseq``), which also only adds
+behaviours. The script stops under the same checks of the watched nets and the macro model
+as ``pending_reread.py``.
+
+Two damaged copies must fail. Without the reset assumption the base case fails. A copy in
+which a replayed flush also reads its entry (``pend_ce`` takes ``K_RFLUSH`` as well) must give
+an induction counterexample at the property. Its trace holds a replayed flush of index 0 in
+bank 1's stage 4 whose entry was read and not written since. Neither damaged copy can give a
+base-case trace at this depth, because the tag clear keeps every request out for 256 cycles
+after reset.
+
+Results of the strengthened proof
+---------------------------------
+
+The script was run on the RTL of commit 0bc88b7 with MISS_ENTRIES = 16, Yosys 0.69 (with its
+slang front end), SBY 0.68 and Yices 2.7.0, with a 300 s limit per task and three tasks at a
+time (``PROOF_TIMEOUT=300 PROOF_JOBS=3``). The whole run took 21 minutes and ended with
+``FAIL: 8 of 20 cases missed``.
+
+==========  ==================================  ========================  =====================  =====
+case        group                               expected                  result                 time
+==========  ==================================  ========================  =====================  =====
+g00         ok_read                             pass                      passes                 50 s
+g01         ok_used                             pass                      passes                 63 s
+g02         ok_pend_count                       pass                      passes                 49 s
+g03         ok_valid_upto                       pass                      passes                 62 s
+g04         ok_miss_count                       pass                      passes                 56 s
+g05         ok_unique                           pass                      undecided: time limit  302 s
+g06         ok_lookup                           pass                      passes                 72 s
+g07         ok_lookup1                          pass                      undecided: time limit  302 s
+g08         ok_offer                            pass                      passes                 52 s
+g09         ok_offer1                           pass                      undecided: time limit  302 s
+g10         ok_flight                           pass                      passes                 146 s
+g11         ok_free                             pass                      passes                 51 s
+g12         ok_owner                            pass                      undecided: time limit  302 s
+g13         ok_ends                             pass                      undecided: time limit  302 s
+g14         ok_link                             pass                      undecided: time limit  302 s
+g15         ok_rank                             pass                      undecided: time limit  302 s
+g16         ok_members                          pass                      undecided: time limit  302 s
+g17         ok_unread                           pass                      passes                 51 s
+no_reset    ok_pend_count, no reset assumption  fail in the base case     fails at step 1        57 s
+flush_read  ok_read, a replayed flush reads     induction counterexample  fails at the property  63 s
+==========  ==================================  ========================  =====================  =====
+
+Before the uniqueness of windows was added, ``ok_lookup`` failed in its induction step: the
+entry found in cycle 2 was the OR of two matches with one window and was released at the
+next edge. With ``ok_unique`` among the assumptions ``ok_lookup`` passes. No other group gave a
+counterexample. The groups that run into the limit are undecided, not refuted. Earlier runs
+with other limits agree: ``ok_unique`` and ``ok_lookup1`` found no result in 900 s, and
+``ok_link`` and ``ok_rank`` none in 400 s also when their assertion was checked for a single
+index chosen as any constant. ``ok_offer1`` passed in 89 s with an earlier set of groups that
+lacked ``ok_unique`` and the per-position counts. Because the step of every group assumes all
+the others, the passing groups prove nothing on their own until every group passes.
+
+Other attempts
+--------------
+
+``abc pdr`` was run on the same reduced copy (read with ``read_verilog``, ``memory_map``,
+``techmap`` and ``setundef -anyseq`` before the AIGER step). With the property alone it
+reached frame 21 in about 8 minutes without a result, and frame 78 with the property over all
+64 entries. With both banks' ``clear_done`` made free as well (the arbiter may then serve
+before the tag clear ends, which only adds behaviours), it reached frame 18 in about 11
+minutes. With the groups as its outputs it reached frame 15 in about 20 minutes. None gave a
+result. The
+single k-induction task that asserts all groups at once found no result in 10 minutes on the
+whole unit or on the reduced copy.
+
 What is left unchecked
 ----------------------
 
-No testbench can catch the mutant with the project's macro model, and no proof covers it.
-The claim that it changes no output rests on the reasoning above and on the property, which
-has been checked for six core cycles after reset only. The macro models of the proof return
-any word, which covers every context and tag the unit can read but also some it cannot, so a
-counterexample from a future proof must be checked against the real memories. Bank 0's pair
-is not watched, since the mutant does not touch it. The sign-off tool still counts mutant 18
+No testbench can catch the mutant with the project's macro model, and no proof covers it. The
+claim that it changes no output rests on the reasoning above and on the property, which has
+been checked for six core cycles after reset only. The strengthened proof leaves the groups
+marked undecided above without a result. No counterexample names an invariant that is still
+missing, and none of these groups is known to hold. The next step is to decide them, or to find
+their counterexamples, with a longer limit or with each group split further. The macro
+models return any word, which covers every context and tag the unit can read but also some it
+cannot, so a counterexample from a future proof must be checked against the real memories. Bank 0's pair is not watched, since the mutant does not touch it. The row
+``pending_reread`` stays in ``signoff/pending``, and the sign-off tool still counts mutant 18
 as a survivor.

@@ -143,7 +143,7 @@ a SIGNOFF PASS from `signoff` counts as signed off.
 | `make cells-table` | doc/cells_by_unit.rst, the specification's cells and flops by unit, from the synthesized netlist (same `DOC_FROM`, and `DOC_RUN` to name the run) |
 | `make pin-map` | doc/pin_map.rst, the integration notes' pin map by edge and layer, from the placed database (same `DOC_FROM` and `DOC_RUN`) |
 | `make power-sources` | the bump feed points for IR drop, written from the power grid into signoff/power_sources.toml |
-| `make proofs` | the proofs for surviving bench mutants, each beside damaged copies that must fail: k-induction on the miss list (mutant 109) and a miter of the reserve and bank 0's arbiter (mutant 105), and the undecided whole-unit proof for mutant 18, which stands open |
+| `make proofs` | the proofs for surviving bench mutants, each beside damaged copies that must fail: k-induction on the miss list (mutant 109) and a miter of the reserve and bank 0's arbiter (mutant 105), and the undecided whole-unit proof for mutant 18, which stands open. `make proofs-open` runs its strengthened form with the list invariants, outside CI |
 | `make model` | the Murphi models (outside CI, about 17 minutes) |
 
 Stages are rebuilt when the content of their inputs changes, and every stage
@@ -216,4 +216,6 @@ over the 20 minutes aimed at, bound by timing-driven global placement (about
   design's behaviour (runs/mutant-105.rst, runs/mutant-109.rst), and a
   pending-buffer write enable held on during a replay's read, which changes
   no output by reasoning. Its whole-unit proof is undecided and stands open
-  as `pending_reread` in signoff/pending (runs/mutant-18.rst).
+  as `pending_reread` in signoff/pending. With the list invariants of
+  `make proofs-open`, 10 of its 18 groups pass and 8 reach their 300 s limit
+  (runs/mutant-18.rst).
