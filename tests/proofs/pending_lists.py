@@ -288,9 +288,7 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
 reason = listed_reason()
 states = []
 for (name, expect, got, verdict, good, undecided, detail, seconds), case in zip(results, cases):
-    if expect == "PASS" and good and reason:
-        state = "ok"
-    elif good:
+    if good:
         state = "ok"
     elif expect == "PASS" and undecided and reason:
         state = "OPEN"
