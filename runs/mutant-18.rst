@@ -239,8 +239,10 @@ flush_read  ok_read, a replayed flush reads     induction counterexample  fails 
 Before the uniqueness of windows was added, ``ok_lookup`` failed in its induction step: the
 entry found in cycle 2 was the OR of two matches with one window and was released at the
 next edge. With ``ok_unique`` among the assumptions ``ok_lookup`` passes. No other group gave a
-counterexample. The groups that run into the limit are undecided, not refuted. Earlier runs
-with other limits agree: ``ok_unique`` and ``ok_lookup1`` found no result in 900 s, and
+counterexample. The groups that run into the limit are undecided, not refuted. With a 1,200 s
+limit (``PROOF_TIMEOUT=1200``, three tasks at a time) ``ok_lookup1`` passes in 305 s and
+``ok_offer1`` in 368 s, while ``ok_unique`` finds no result in 1,200 s and ``ok_owner`` and
+``ok_rank`` none in 1,000 s. Earlier runs with other limits agree: ``ok_unique`` and ``ok_lookup1`` found no result in 900 s, and
 ``ok_link`` and ``ok_rank`` none in 400 s also when their assertion was checked for a single
 index chosen as any constant. ``ok_offer1`` passed in 89 s with an earlier set of groups that
 lacked ``ok_unique`` and the per-position counts. Because the step of every group assumes all

@@ -217,5 +217,5 @@ over the 20 minutes aimed at, bound by timing-driven global placement (about
   pending-buffer write enable held on during a replay's read, which changes
   no output by reasoning. Its whole-unit proof is undecided and stands open
   as `pending_reread` in signoff/pending. With the list invariants of
-  `make proofs-open`, 10 of its 18 groups pass and 8 reach their 300 s limit
+  `make proofs-open`, 12 of its 18 groups pass and 6 stay undecided
   (runs/mutant-18.rst).
