@@ -42,10 +42,19 @@ over the limit to none, and hold passes at every corner in both modes. The 8
 setup misses are all enables of the ingress port 1 beat gates' copies (open
 items).
 
-The tree stage has changed since full-8 (commit cadeed5: balance taps spread
-toward their units, port registers held to 12 ps), so `make final` at the head
-of main rebuilds from the clock tree. That stage has been judged on its own
-only (runs/full-pass-8.rst, Next tree stage).
+full-9 (runs/full-pass-9.rst) rebuilds full-8 from the clock tree with the
+tree stage of commits cadeed5 and 0416bc2 and the post-route repair of commit
+5cea65b: no dummy loads from the tree builder (full-8's worst clock-pin slew
+came from one), `pclk` leaves brought to their registers, and the 374 gates
+whose enables come from the ingress ports aimed 20 ps behind the mean clock.
+Its global route read setup at -17.2 ps (full-7: -34.9 ps), and on the routed
+layout's extraction no clock-gate enable had under 10 ps of setup slack. The
+post-route repair then reached setup +5.0 ps in its own timing, but hold
+stopped at -6.7 ps on 75 ingress beat registers at SS (RSZ-0064), whose clocks
+now come 81 ps after the port budgets' reference register on the early-late
+split. The repair's detailed route was running at this commit. full-9 has not been
+through sign-off, so the targets table
+stays with full-8's run.
 
 ## RTL freeze
 
@@ -173,32 +182,40 @@ over the 20 minutes aimed at, bound by timing-driven global placement (about
   40.9 GB).
 - Setup misses at the enables of the ingress port 1 beat gates' copies
   (`ing1_valid` to `u_ingress1.g_slot[3].u_beat2_gate.u_icg_copy7/ENA`):
-  -18.1 ps at SS on 8 endpoints (TNS -0.11 ns) on full-8's final layout. The
-  input arrives 450 ps after the mean clock, the enable's logic takes 190 ps,
-  and the rebuffered tree to the gate's 20 copies 144 ps (two BUFx6f levels,
-  125 ps of slew at the enable). The copy's clock pin sits about 60 ps ahead
-  of its registers, which are at the mean clock, and the ICG's setup is 86 ps.
-  Three attempts have narrowed it: 40 um gate groups (full-7, -21.0 ps routed),
-  rebuffer chains removed in the post-route repair (full-7's final layout,
-  -35.0 ps at these endpoints), and the enable's tree rebuilt for timing
-  (full-8, -18.1 ps). The repair's estimate of the rebuilt tree read +6.5 ps,
-  so its routed wires cost about 25 ps more than their Steiner estimate. A
-  copy of the enable's last gates for each group of copies, placed with the
-  group, is the next attempt (runs/full-pass-8.rst).
-- Port registers stand up to 73.7 ps from the mean clock at SS (26 of 5,338,
-  `u_fetch.r_data[42]`), 54.0 ps at TT and 51.5 ps at FF, and clock pins reach
-  76.0 ps of slew at TT on 14 pins (`u_egress.head_body[97]`), on full-7's
-  tree (full-6: 50.4 ps on 3 registers, 68.4 ps on 7 pins). The 40 um gate
-  groups made the slew worse. The tree stage now holds port registers to 12 ps
-  from the mean at its estimate (20 before) and spreads the balance taps
-  (commit cadeed5, judged at the tree stage only: 744 taps, and the
-  densest spot of strong clock buffers holds 17 within 5 um against 24). A
-  buffer under each gate copy whose group spans over about 30 um is the next
-  attempt for the clock-pin slew.
-- Static IR drop is 2.64% on VDD and 2.79% on VSS against 2.5% on full-7's
+  -18.1 ps at SS on 8 endpoints (TNS -0.11 ns) on full-8's final layout, the
+  last one signed. The input arrives 450 ps after the mean clock, the
+  enable's logic takes 190 ps and its tree 144 ps to 20 gate copies (125 ps
+  of slew at the enable), the copy's clock pin leads its registers by the
+  gate's delay, and the gate's setup is 86 ps. Attempts: 40 um gate groups
+  (full-7, -21.0 ps routed), rebuffer chains removed (full-7 final), the
+  enable's tree rebuilt for timing (full-8, -18.1 ps), and in full-9 the
+  gates fed from the ingress ports aimed 20 ps late with every enable under
+  10 ps of slack driven by local buffers in the repair. On full-9's routed
+  extraction no enable was under 10 ps, and the repair's own timing read
+  setup +5.0 ps. Sign-off has not judged full-9.
+- Hold on full-9: the repair stopped at -6.7 ps at SS on 75 ingress beat
+  registers (`ing1_data[70]` to `u_ingress1.g_slot[1].beat1_data[70]`,
+  RSZ-0064 with 346 ps of setup slack on the same path). Those registers'
+  clocks run through the late-aimed gates and two balance delay buffers, and
+  hold at SS sees them 81 ps after the early reference register. An explicit
+  hold buffer ahead of each such pin in the repair is the next step.
+- Port registers stood up to 73.7 ps from the mean clock at SS (26 of 5,338,
+  `u_fetch.r_data[42]`), 54.0 ps at TT and 51.5 ps at FF, and clock pins
+  reached 76.0 ps of slew at TT on 14 pins (`u_egress.head_body[97]`), on
+  full-7's tree (full-8's sign-off). The worst slews hung on a leaf placed
+  halfway between its registers and a dummy load of the tree builder, and on
+  a `pclk` leaf at one end of its registers. full-9's tree has no dummy
+  loads, brings `pclk` leaves to their registers and holds port registers to
+  12 ps at its estimate; it is not yet judged by sign-off. The gated
+  registers of the 374 late-aimed gates stand about 20 ps behind the mean by
+  design.
+- Static IR drop was 2.64% on VDD and 2.79% on VSS against 2.5% on full-7's
   tree (full-6: 2.86% and 3.03%). The worst spots are clock cells, a leaf
   buffer in the north half (`clkbuf_9_446__f_clk_regs` at 136, 212 um) and a
-  balance delay buffer near the east edge (174.8, 105.8 um).
+  balance delay buffer near the east edge (174.8, 105.8 um). The drop is broad
+  (the thousandth worst node of VDD at 14.2 mV against the 17.5 mV limit), so
+  a few hot spots carry the miss. full-9's tree drops 292 dummy loads and
+  spreads its taps, and adds 1,156 delay buffers; it is not yet judged.
 - The flow's `read_constraints` reads the SDC inside
   `sta::with_output_to_variable`, which would hide an error raised in the
   SDC; the early check and sign-off read it on their own. Changing it
