@@ -914,7 +914,10 @@ where the gate's setup time is 86 ps at SS. The stage also removes
 and every buffer below the driver of two or more buffers in series on the data
 path of a setup miss, and buffers that driver's net again for timing. It then
 repairs slew, setup (5 ps margin) and hold (8 ps margin) in function, hold in
-shift, slew again, and setup and hold once more, legalizes only the new and
+shift, slew again, and setup and hold once more. A register pin that hold
+repair leaves under its margin then gets a delay buffer ahead of it, a round at
+a time (in full-9 hold repair stopped at -6.7 ps on 75 ingress beat registers,
+missed at SS only). The stage legalizes only the new and
 resized cells, and routes again the nets whose pins changed. Buffers are
 removed inside the incremental global route by moving each cell's loads onto
 its input net, so that the route sees the merged net change and gives it new

@@ -147,3 +147,36 @@ The register's clock comes 81 ps after the early reference clock at SS: 20 ps fr
 late aim, the rest from the early-late split on a 420 ps clock path. The hold repair fixed
 345 of the 420 misses and then inserted no more, which suggests that it does not see
 misses at the slow corner alone; this was not confirmed in the resizer's code.
+
+The repair's detailed route (2,195 nets) had 6,476 violations after its first pass at 27
+min and was stopped in its second pass after 52 min so that the session could land, since
+its 40 GB would not leave room for the landing checks. full-9 has no final layout, and
+sign-off has not judged it.
+
+What is left
+------------
+
+- Hold at the ingress beat registers at SS: the repair stage's new delay buffers ahead of the register pins that
+  repair_timing leaves under the hold margin (below), then the repair's detailed route, the final
+  database and a whole sign-off run.
+- Clock-pin slew, port-register skew and IR drop of the new tree are not judged. The 374
+  late-aimed gates added about 1,150 BUFx2 delay buffers to the clock and 1,518 hold
+  buffers in the tree stage.
+
+Hold fix, tried on full-9's routed layout
+-----------------------------------------
+
+A delay buffer ahead of each register pin that hold repair leaves, a round at a time, was
+run on the same routed layout and extraction at 12 threads, not routed. Its threshold was
+converted to seconds by mistake, so it took only pins below 0 ps instead of below the 8 ps
+margin, and it still took hold from -6.72 to +0.52 ps with 35 buffers in two rounds::
+
+    hold misses under 8 ps, round 0: 28
+    hold misses under 8 ps, round 1: 7
+    hold misses under 8 ps, round 2: 0
+    hold buffers ahead of register pins: 35
+    worst slack min 0.52
+    post-route repair: 240 cells added, 780 resized, moved or reconnected, 61 removed, 2314 nets rerouted
+
+The repair stage now carries the step with the margin in the constraints' units (commit
+after 53bac5f); that form has not been run.

@@ -42,3 +42,4 @@ full6-ir-clocks,6e7987d,16,sign-off of full-6 routed: ir 2.86% VDD / 3.03% VSS; 
 full-7,6e7987d,16,post-route repair and its detailed route: final layout signed for slack and electrical,-49.7,-313,3.7,0,0,92537,37124,52.7,full-pass-7.rst
 full-8,6e7987d,16,post-route repair (rebuffered setup misses; parasitics for changed nets) and its detailed route,6.5,,4.1,,0,92546,,52.7,full-pass-8.rst
 full-8,6e7987d,16,whole sign-off run of the final layout: SIGNOFF FAIL (24 passed; electrical on its pending row; ir 2.64%/2.79%; clocks; slack),-18.1,-112,3.9,0,0,92546,37124,52.7,full-pass-8.rst
+full-9,6e7987d,16,post-route repair (tree without dummy loads; ingress gates aimed 20 ps late; local enable buffers); its detailed route stopped before the end,5.0,,-6.7,0,0,,37157,,full-pass-9.rst

@@ -388,6 +388,38 @@ set_dont_use [get_lib_cells */HB*xp67*]
 report_worst_slack -max
 report_worst_slack -min
 
+# Hold misses that repair_timing leaves get a delay buffer ahead of the register pin, a round at
+# a time. In full-9 it stopped at -6.7 ps on 75 ingress beat registers (RSZ-0064), whose misses
+# were at SS only and had 346 ps of setup slack on the same paths.
+proc hold_misses {margin} {
+  set pins {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    set pin [$end pin]
+    if {[$pin is_top_level_port]} continue
+    lappend pins [list [get_full_name $pin] [sta::time_sta_ui [$end slack]]]
+  }
+  return $pins
+}
+set hold_fixes 0
+for {set round 0} {$round < 4} {incr round} {
+  set misses [hold_misses $hold_margin]
+  puts "hold misses under $hold_margin ps, round $round: [llength $misses]"
+  if {![llength $misses]} break
+  foreach miss $misses {
+    lassign $miss name slack
+    set setup [get_property [get_pins $name] slack_max]
+    if {$setup < 40.0} continue
+    lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name hold_fix_$hold_fixes -net_name hold_fix_net_$hold_fixes
+    incr hold_fixes
+  }
+}
+puts "hold buffers ahead of register pins: $hold_fixes"
+report_worst_slack -min
+
 # Only new and resized cells may move in legalization, so every other cell is locked
 # around it and given back its status after.
 set locked {}

@@ -52,9 +52,9 @@ layout's extraction no clock-gate enable had under 10 ps of setup slack. The
 post-route repair then reached setup +5.0 ps in its own timing, but hold
 stopped at -6.7 ps on 75 ingress beat registers at SS (RSZ-0064), whose clocks
 now come 81 ps after the port budgets' reference register on the early-late
-split. The repair's detailed route was running at this commit. full-9 has not been
-through sign-off, so the targets table
-stays with full-8's run.
+split. The repair's detailed route was stopped after 52 minutes, in its second
+pass, so that the session could land, and full-9 has no final layout. It has
+not been through sign-off, so the targets table stays with full-8's run.
 
 ## RTL freeze
 
@@ -176,10 +176,10 @@ over the 20 minutes aimed at, bound by timing-driven global placement (about
   its wall time is not measured. The whole sign-off run of full-8's final
   layout took 3 h 02 min at 7 cores (peak 13.1 GB in one process), bound by the routing rules check,
   IR drop (done after 2 h 40 min) and the timing audit behind clocks (2 h 27
-  min), and the flow from the clock tree to the final layout takes about 4 h
-  (tree and global route 1 h, detailed route 1 h 46 min, the routed layout's
-  extraction 25 min, the repair 15 min and its detailed route 1 h 01 min, peak
-  40.9 GB).
+  min), and the flow from the clock tree to the final layout takes about 4.5 h
+  (in full-9: tree 41 min, global route 24 min, detailed route 1 h 42 min,
+  the routed final database and its extraction 36 min, the repair 16 min, and
+  the repair's detailed route, 1 h 01 min in full-8, peak 40.9 GB).
 - Setup misses at the enables of the ingress port 1 beat gates' copies
   (`ing1_valid` to `u_ingress1.g_slot[3].u_beat2_gate.u_icg_copy7/ENA`):
   -18.1 ps at SS on 8 endpoints (TNS -0.11 ns) on full-8's final layout, the
@@ -197,8 +197,11 @@ over the 20 minutes aimed at, bound by timing-driven global placement (about
   registers (`ing1_data[70]` to `u_ingress1.g_slot[1].beat1_data[70]`,
   RSZ-0064 with 346 ps of setup slack on the same path). Those registers'
   clocks run through the late-aimed gates and two balance delay buffers, and
-  hold at SS sees them 81 ps after the early reference register. An explicit
-  hold buffer ahead of each such pin in the repair is the next step.
+  hold at SS sees them 81 ps after the early reference register. The repair
+  stage now puts a delay buffer ahead of each register pin that hold repair
+  leaves under its margin; an earlier form of that step took full-9's hold to
+  +0.52 ps with 35 buffers in the repair's own timing (runs/full-pass-9.rst),
+  and the stage in the repository has not been run.
 - Port registers stood up to 73.7 ps from the mean clock at SS (26 of 5,338,
   `u_fetch.r_data[42]`), 54.0 ps at TT and 51.5 ps at FF, and clock pins
   reached 76.0 ps of slew at TT on 14 pins (`u_egress.head_body[97]`), on
