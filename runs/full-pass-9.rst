@@ -179,4 +179,4 @@ margin, and it still took hold from -6.72 to +0.52 ps with 35 buffers in two rou
     post-route repair: 240 cells added, 780 resized, moved or reconnected, 61 removed, 2314 nets rerouted
 
 The repair stage now carries the step with the margin in the constraints' units (commit
-after 53bac5f); that form has not been run.
+d4a5205); that form has not been run.
