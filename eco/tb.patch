@@ -239,16 +239,20 @@ diff --git a/tb/pru_tb_tests.sv b/tb/pru_tb_tests.sv
    endtask
  
    // every paste NACKed without a write, no second record, and the flush writes back the first NACK's fault alone
-@@ -1099,7 +1106,7 @@
+@@ -1099,10 +1106,10 @@
  
        // an access in the first cycle after the reset
        apb_access(0, REG_ID, 32'd0, value, error, completed, 1);
 -      if (!completed || (error && value !== 32'd0) || (!error && value !== 32'h5052_0100))
 +      if (!completed || (error && value !== 32'd0) || (!error && value !== 32'h5052_0101))
          fail($sformatf("first APB read after the core reset: completed %0d pslverr %0d data %h", completed, error, value));
+       // the first read may end with pslverr; a later one is served normally (interface, core reset alone)
+-      reg_expect(REG_ID, 32'h5052_0100);
++      reg_expect(REG_ID, 32'h5052_0101);
        reg_expect(REG_CTRL, 32'd0);
        reg_expect(REG_NEAR_FULL, 32'd8);
-@@ -1241,8 +1248,8 @@
+       reg_expect(REG_CTX_BASE_LO, 32'd0);
+@@ -1243,8 +1250,8 @@
  
          // an access in the first cycle after the reset ends
          apb_access(0, REG_ID, 32'd0, value, error, completed, 1);
@@ -259,7 +263,7 @@ diff --git a/tb/pru_tb_tests.sv b/tb/pru_tb_tests.sv
            fail($sformatf("first APB read after reset mode %0d step %0d: completed %0d pslverr %0d data %h", mode, step,
                           completed, error, value));
  
-@@ -1470,7 +1477,7 @@
+@@ -1472,7 +1479,7 @@
      reg_read(REG_STATUS, value);
      if (cycle - model.core_release_cycle < 250 && value !== 32'h2)
        fail($sformatf("STATUS reads %h during the tag clear, expected 2", value));
@@ -268,7 +272,7 @@ diff --git a/tb/pru_tb_tests.sv b/tb/pru_tb_tests.sv
      reg_expect(REG_CTRL, 32'd0);
      reg_expect(REG_FAULT, 32'd0);
      reg_expect(REG_CTX_BASE_LO, 32'd0);
-@@ -1521,12 +1528,12 @@
+@@ -1523,12 +1530,12 @@
      reg_write(REG_PARAMS, 32'hffff_ffff, 1);
      reg_write(REG_TIME_LO, 32'hffff_ffff, 1);
      reg_write(REG_TIME_HI, 32'hffff_ffff, 1);
@@ -283,7 +287,7 @@ diff --git a/tb/pru_tb_tests.sv b/tb/pru_tb_tests.sv
      reg_expect(REG_PARAMS | 12'h1, 32'(model.miss_entries), 32'hffff_ffc0);
  
      // the context base reaches the fetch address
-@@ -1668,3 +1675,225 @@
+@@ -1670,3 +1677,225 @@
      wait_quiet();
      settle_and_check();
    endtask

@@ -1101,6 +1101,8 @@
       apb_access(0, REG_ID, 32'd0, value, error, completed, 1);
       if (!completed || (error && value !== 32'd0) || (!error && value !== 32'h5052_0100))
         fail($sformatf("first APB read after the core reset: completed %0d pslverr %0d data %h", completed, error, value));
+      // the first read may end with pslverr; a later one is served normally (interface, core reset alone)
+      reg_expect(REG_ID, 32'h5052_0100);
       reg_expect(REG_CTRL, 32'd0);
       reg_expect(REG_NEAR_FULL, 32'd8);
       reg_expect(REG_CTX_BASE_LO, 32'd0);

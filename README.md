@@ -224,10 +224,13 @@ over the 20 minutes aimed at, bound by timing-driven global placement (about
   SDC; the early check and sign-off read it on their own. Changing it
   rebuilds every stage from synthesis, so it waits for the next pass from
   synthesis.
-- The bench's core-reset run reads `ID` in the first cycle after the reset
-  and accepts an error response with data 0 there. With a wrong `ID` value
-  in the low-credit copy that run still passed, so it may never compare the
-  value; the register run and the APB reset run do.
+- The bench's core-reset run read `ID` only in the first cycle after each
+  reset, where an error response with data 0 is also correct, and a wrong `ID`
+  value in the low-credit copy passed it. It now reads `ID` again after that
+  first access, where the interface says an access is served normally; on a
+  copy of the RTL with `ID` set to 5052_0102 the run fails three times, once
+  after each of its core resets, and on the base RTL the bench passes (16 of
+  16 items).
 - The scan and four-state simulations need Icarus Verilog 13. CI checks for
   it.
 - Bench mutants that survive: the reset value of a context-queue flag
