@@ -149,7 +149,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set spares_used 0
+set spares_taken {}
 
 set functions {
   inv   {INV   INVx1_ASAP7_75t_R   {A}}
@@ -248,7 +248,7 @@ proc gate {bank function name inputs {reach ""}} {
   }
   if {$inst ne ""} {
     $inst setDoNotTouch 0
-    incr ::spares_used
+    lappend ::spares_taken [$inst getName]
     switch -- $function {
       and2 {
         lassign $inputs first second
@@ -901,7 +901,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: $added cells added, $moved moved, $removed removed, $reconnected reconnected ($spares_used of them spare cells), [dict size $touched] nets rerouted"
+puts "eco: $added cells added, $moved moved, $removed removed, $reconnected reconnected ([llength $spares_taken] of them spare cells), [dict size $touched] nets rerouted"
 puts "eco_instances [expr {$added + $moved}] (limit 150)"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_eco_congestion.rpt
@@ -919,6 +919,28 @@ lappend changed [register "u_apb.return_data\[0\]"]
 foreach inst $changed {
   report_checks -path_delay max -scenes slow -to [get_pins [$inst getName]/D] -format end
 }
-report_checks -path_delay max -scenes slow -through [get_pins eco_*/Y] -group_path_count 5
+
+# paths through the new cells and the spares taken
+set eco_cells $spares_taken
+foreach inst $new_cells {
+  lappend eco_cells [$inst getName]
+}
+set eco_outputs [get_pins -of_objects [get_cells $eco_cells] -filter "direction == output"]
+report_checks -path_delay max -scenes slow -through $eco_outputs -group_path_count 5
+report_checks -path_delay min -scenes {slow fast} -through $eco_outputs -group_path_count 5
+foreach {delay check} {max setup min hold} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -scenes {slow fast} -through $eco_outputs -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "no $check path through the new cells"
+  }
+  puts "eco worst $check through new cells: [format %.2f $worst]"
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $::env(RESULTS_DIR)/5_1_eco.odb
