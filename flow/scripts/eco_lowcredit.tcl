@@ -187,14 +187,13 @@ proc driver_location {net} {
   return [[$iterm getInst] getLocation]
 }
 
-# A spare is used when it stands within reach of the cells that drive its inputs. The spares
-# stand beside the context write data, 50 to 120 um from the cycle-5 registers. The carries of
-# the credit test come straight from the registers and meet the slower no-credit compare in
-# the AND tree, so they can take a spare up to 80 um away. On full-5 a trip of 110 um cost
-# 300 ps and left the record kind 196 ps short.
+# A spare is used when it stands within 40 um of the cells that drive its inputs. The spares
+# stand beside the context write data, 50 to 120 um from the cycle-5 registers, so most gates
+# are new. The carries of the credit test once had a reach of 80 um. On full-9 that sent bank
+# 0's carry of bit 13 to a spare 80 um north of the stage, where the inverter, the spare and
+# the sum gate took 323 ps and left the record valid 42 ps short.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set spare_reach [expr {40 * $dbu}]
-set carry_reach [expr {80 * $dbu}]
 
 proc nearest_spare {bank kind inputs reach {take 1}} {
   if {![spares_left $bank $kind]} {
@@ -230,10 +229,7 @@ proc nearest_spare {bank kind inputs reach {take 1}} {
   return $best
 }
 
-proc gate {bank function name inputs {reach ""}} {
-  if {$reach eq ""} {
-    set reach $::spare_reach
-  }
+proc gate {bank function name inputs} {
   lassign [dict get $::functions $function] spare_kind master pins
   set prefix [expr {[string is integer -strict $bank] ? "eco_b$bank" : "eco_$bank"}]
   # A net that shares its name with a cell breaks the Verilog netlist.
@@ -244,7 +240,7 @@ proc gate {bank function name inputs {reach ""}} {
   }
   set inst ""
   if {$spare_kind ne ""} {
-    set inst [nearest_spare $bank $spare_kind $inputs $reach]
+    set inst [nearest_spare $bank $spare_kind $inputs $::spare_reach]
   }
   if {$inst ne ""} {
     $inst setDoNotTouch 0
@@ -550,8 +546,8 @@ proc low_credit_bank {bank} {
   set consumed_low [value $bank $context\[104\] 0]
   set limit_1 [value $bank $context\[49\] 0]
   set consumed_1 [value $bank $context\[105\] 1]
-  set carry_1 [gate $bank nand2 carry_1 [list $limit_low $consumed_low] $::carry_reach]
-  set carry_2 [gate $bank ao22 carry_2 [list $limit_1 $consumed_1 $same(1) $carry_1] $::carry_reach]
+  set carry_1 [gate $bank nand2 carry_1 [list $limit_low $consumed_low]]
+  set carry_2 [gate $bank ao22 carry_2 [list $limit_1 $consumed_1 $same(1) $carry_1]]
   set terms [list [gate $bank xnor2 zero_2 [list $carry_2 $same(2)]]]
   # A spare in reach decides the form, else the one whose inverted input the base has already.
   for {set bit 3} {$bit < 16} {incr bit} {
@@ -559,9 +555,9 @@ proc low_credit_bank {bank} {
     set limit_register $context\[[expr {48 + $previous}]\]
     set consumed_register $context\[[expr {104 + $previous}]\]
     set outputs [list [lindex [register_output $limit_register] 0] [lindex [register_output $consumed_register] 0]]
-    if {[nearest_spare $bank NOR2 $outputs $::carry_reach 0] ne ""} {
+    if {[nearest_spare $bank NOR2 $outputs $::spare_reach 0] ne ""} {
       set form nor
-    } elseif {[nearest_spare $bank NAND2 $outputs $::carry_reach 0] ne ""} {
+    } elseif {[nearest_spare $bank NAND2 $outputs $::spare_reach 0] ne ""} {
       set form nand
     } elseif {[has_value $limit_register 0] || ![has_value $consumed_register 0]} {
       set form nor
@@ -571,12 +567,12 @@ proc low_credit_bank {bank} {
     if {$form eq "nor"} {
       set limit [value $bank $limit_register 0]
       set consumed [value $bank $consumed_register 1]
-      set carry [gate $bank nor2 carry_$bit [list $limit $consumed] $::carry_reach]
+      set carry [gate $bank nor2 carry_$bit [list $limit $consumed]]
       lappend terms [gate $bank xor2 zero_$bit [list $carry $same($bit)]]
     } else {
       set limit [value $bank $limit_register 1]
       set consumed [value $bank $consumed_register 0]
-      set carry [gate $bank nand2 carry_$bit [list $limit $consumed] $::carry_reach]
+      set carry [gate $bank nand2 carry_$bit [list $limit $consumed]]
       lappend terms [gate $bank xnor2 zero_$bit [list $carry $same($bit)]]
     }
   }
