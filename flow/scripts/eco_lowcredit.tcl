@@ -582,9 +582,9 @@ proc low_credit_bank {bank} {
   # hit is taken into those ANDs rather than after them, and the record's own copy drives the
   # long wire to the fault log, so that the updated flag sees neither.
   set flag_clear [value $bank $context\[123\] 1]
-  set first [gate $bank and5 few_low [lrange $terms 0 4]]
-  set second [gate $bank and5 few_mid [lrange $terms 5 9]]
-  set third [gate $bank and4 few_high [lrange $terms 10 13]]
+  set first [gate $bank and5_strong few_low [lrange $terms 0 4]]
+  set second [gate $bank and5_strong few_mid [lrange $terms 5 9]]
+  set third [gate $bank and4_strong few_high [lrange $terms 10 13]]
   set warn [gate $bank and5_strong warn [list $first $second $third $flag_clear $acked]]
   set hit_only [gate $bank and3 hit [list [value $bank $update.s5_act\[2\] 1] \
     [value $bank $update.s5_act\[1\] 1] [value $bank $update.s5_act\[0\] 0]]]
