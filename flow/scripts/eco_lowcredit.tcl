@@ -169,6 +169,7 @@ set functions {
   ao21  {""    AO21x1_ASAP7_75t_R  {A1 A2 B}}
   ao32_strong {"" AO32x2_ASAP7_75t_R {A1 A2 A3 B1 B2}}
   nor2_strong {"" NOR2x2_ASAP7_75t_R {A B}}
+  buffer {"" BUFx4f_ASAP7_75t_R {A}}
 }
 
 proc spares_left {bank kind} {
@@ -604,12 +605,15 @@ proc low_credit_bank {bank} {
   move_loads $moves [list $flag_next $flag_next_inverted]
 
   # record valid and kind into the fault log's input stage
+  # An AND5x2 alone left 385 ps of slew at the far end of its wire to the log on full-9 (limit
+  # 320 ps, 260 um of wire), so each of these wires is split by a buffer.
   set valid_register [register u_fault_log.stage_valid\[$bank\]]
   set valid_pin [$valid_register findITerm D]
   set valid_old [$valid_pin getNet]
   set reset_done [value $bank u_core_rst_sync.stage2 0 tree]
   set valid [value $bank $update.s5_valid 0]
-  set valid_new [gate $bank ao32_strong record_valid [list $hit_record $reset_done $valid $valid_old $valid_old]]
+  set hit_record_far [gate $bank buffer hit_record_far [list $hit_record]]
+  set valid_new [gate $bank ao32_strong record_valid [list $hit_record_far $reset_done $valid $valid_old $valid_old]]
   $valid_pin disconnect
   $valid_pin connect $valid_new
 
@@ -617,7 +621,8 @@ proc low_credit_bank {bank} {
   set kind_pin [$kind_register findITerm D]
   set kind_old [$kind_pin getNet]
   set kind_old_inverted [gate $bank inv record_kind_n [list $kind_old]]
-  set kind_new [gate $bank nor2_strong record_kind [list $kind_old_inverted $warn]]
+  set warn_far [gate $bank buffer warn_far [list $warn]]
+  set kind_new [gate $bank nor2_strong record_kind [list $kind_old_inverted $warn_far]]
   $kind_pin disconnect
   $kind_pin connect $kind_new
 }
@@ -760,8 +765,8 @@ revision_id
 
 # New cells are placed where the pull of their pins balances: each input pin pulls towards its
 # driver and the output towards the middle of its loads. A few rounds settle chains of new cells.
-# A cell that feeds a register alone stands beside it, so that the long wire from the bank to
-# the fault log is driven by the strong AND before it.
+# A cell that feeds a register alone stands beside it, and a buffer on a wire from a bank to the
+# fault log comes to rest halfway along it.
 set new_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
