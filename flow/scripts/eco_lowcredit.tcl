@@ -943,5 +943,6 @@ foreach {delay check} {max setup min hold} {
   puts "eco worst $check through new cells: [format %.2f $worst]"
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts "slew violations [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count], fanout [sta::max_fanout_violation_count]"
 
 write_db $::env(RESULTS_DIR)/5_1_eco.odb
