@@ -1217,19 +1217,20 @@ base only where its inverter stands within 10 um of the register.
 
 The spares of each bank stand beside its context write data, while the
 cycle-5 registers that the change reads lie 50 um (bank 1) to 120 um (bank 0)
-from them. A spare therefore serves only a carry of the credit test, which
-has slack against the no-credit compare, and only within 80 um of the
-registers that feed it. New cells are placed where the pulls of their pins
-balance, and a cell that feeds a register alone stands beside that register,
-so that the long wires to the fault log are driven by AND5x2 cells.
+from them. A spare is therefore taken only within 40 um of the cells that
+drive its inputs. New cells are placed where the pulls of their pins balance,
+and a cell that feeds a register alone stands beside that register. Each wire
+from a bank to the fault log's input stage is split by a BUFx4f, which the
+pulls place halfway, because an AND5x2 alone leaves the far end of that wire
+over the slew limit.
 
-The count on full-5's layout (runs/eco-trial-full5.rst) is the following.
+The count on full-9's final layout (runs/eco-full9.rst) is the following.
 
 ==================  ======  ======  =========  ===  =====
 Cells               Bank 0  Bank 1  Fault log  APB  Total
 ==================  ======  ======  =========  ===  =====
-added               52      50      4          2    108
-spares reconnected  0       9       0          0    9
+added               61      59      3          2    125
+spares reconnected  0       6       0          0    6
 moved               0       0       0          0    0
 ==================  ======  ======  =========  ===  =====
 
