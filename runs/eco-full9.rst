@@ -4,7 +4,7 @@ Low-credit ECO on full-9's final layout (eco-full9)
 The low-credit ECO stage (the specification, Layout ECO) was run on full-9's final layout,
 read in place and never written, at 2 threads. Each run took about two minutes::
 
-    make eco-place THREADS=2 ECO_BASE=/work/main/build/flow/results/asap7/pru/base/6_final.odb
+    make eco-place THREADS=2 ECO_BASE=build/flow/results/asap7/pru/base/6_final.odb
 
 Slack is read at the stage's own estimate (parasitics of the incremental global route), at
 SS for setup and at SS and FF for hold. A path counts as the ECO's when it passes an output
