@@ -148,20 +148,8 @@ late aim, the rest from the early-late split on a 420 ps clock path. The hold re
 345 of the 420 misses and then inserted no more, which suggests that it does not see
 misses at the slow corner alone; this was not confirmed in the resizer's code.
 
-The repair's detailed route (2,195 nets) had 6,476 violations after its first pass at 27
-min and was stopped in its second pass after 52 min so that the session could land, since
-its 40 GB would not leave room for the landing checks. full-9 has no final layout, and
-sign-off has not judged it.
-
-What is left
-------------
-
-- Hold at the ingress beat registers at SS: the repair stage's new delay buffers ahead of the register pins that
-  repair_timing leaves under the hold margin (below), then the repair's detailed route, the final
-  database and a whole sign-off run.
-- Clock-pin slew, port-register skew and IR drop of the new tree are not judged. The 374
-  late-aimed gates added about 1,150 BUFx2 delay buffers to the clock and 1,518 hold
-  buffers in the tree stage.
+That repair's detailed route (2,195 nets) had 6,476 violations after its first pass at 27
+min and was stopped in its second pass after 52 min so that the session could land.
 
 Hold fix, tried on full-9's routed layout
 -----------------------------------------
@@ -178,5 +166,88 @@ margin, and it still took hold from -6.72 to +0.52 ps with 35 buffers in two rou
     worst slack min 0.52
     post-route repair: 240 cells added, 780 resized, moved or reconnected, 61 removed, 2314 nets rerouted
 
-The repair stage now carries the step with the margin in the constraints' units (commit
-d4a5205); that form has not been run.
+The repair stage then took the step with the margin in the constraints' units (commit
+d4a5205).
+
+Post-route repair, second run
+-----------------------------
+
+``make final THREADS=8`` at commit 073fd8a reran the repair from the same routed layout and
+extraction, in 12.5 min. Everything up to the hold step read as before, and the new step
+left no register pin under the 8 ps margin::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    worst slack min -6.72
+    worst slack max 5.04
+    hold misses under 8 ps, round 0: 75
+    hold misses under 8 ps, round 1: 10
+    hold misses under 8 ps, round 2: 0
+    hold buffers ahead of register pins: 85
+    worst slack min 8.00
+    post-route repair: 290 cells added, 830 resized, moved or reconnected, 61 removed, 2476 nets rerouted
+
+Legalization moved 301 cells, by 11.5 um at most. The repair's detailed route ended clean
+after its fourth pass, in 1 h 11 min at 10 threads, peak 40.8 GB::
+
+    [INFO DRT-0199]   Number of violations = 7766.      (first pass, 32 min)
+    [INFO DRT-0199]   Number of violations = 177.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 10:44:16, elapsed time = 01:10:59, memory = 37285.23 (MB), peak = 40820.09 (MB)
+
+The final database (37,177 um2 of cells, 53% utilization) followed in 10 min, 1 h 36 min
+after the start of ``make final``.
+
+Sign-off
+--------
+
+``signoff run signoff/pru.toml -D variant=base -j 7 --record`` at commit 3ffb135 ran 3 h 30
+min (its jobs waited for memory while full-10's global route and the ECO trials ran beside
+it) and ended SIGNOFF FAIL with 25 checks passing. ``clocks`` and ``ir`` failed only on their
+pending rows, under which nothing failed, and those rows are removed. Setup stays open::
+
+    OPEN  slack        47 of 48 items passed, 3356 s
+          fail setup/func/SS: -0.008635 ns (at least 0), g_bank[0].u_bank.u_ctx_update.s5_may_push$_DFF_P_/QN
+          to u_egress.w_data[91]$_DFF_P_/D; 6 of 43295 endpoints miss, by 0.03689 ns in all
+    FAIL  clocks       16 of 17 items passed, 10861 s
+    FAIL  ir           2 of 3 items passed, 11150 s
+    PASS  routing      6 of 6 items passed, 12034 s
+    SIGNOFF FAIL pru (not signed off): 25 passed; failed: ir, clocks; open: slack
+
+====================================  ===========================  ===========================
+Item                                  full-8                       full-9
+====================================  ===========================  ===========================
+setup at SS, ``func``                 -18.1 ps, 8 endpoints        -8.6 ps, 6 endpoints
+setup TNS                             -112 ps                      -36.9 ps
+hold, worst of all corners            +3.9 ps                      +2.3 ps (SS)
+port registers from the mean, SS      73.7 ps, 26 over             48.3 ps, none over
+port registers, TT and FF             54.0 and 51.5 ps             46.0 and 45.9 ps
+clock-pin slew at TT                  76.0 ps, 14 pins over        59.9 ps, none over
+static drop VDD, VSS                  2.64%, 2.79%                 2.28%, 2.12%
+power at the workload (TT)            147.2 mW                     147.3 mW
+====================================  ===========================  ===========================
+
+The six setup misses are outputs of ``s5_may_push``, whose fanout tree the post-route repair
+had rebuilt (``rebuffer27092``, ``rebuffer27085`` and ``rebuffer27083``, fanouts 7, 28 and
+30). The repair's own timing of those new nets read the path at +5.0 ps and the extraction
+at -8.6 ps. The clock-pin slew passes by 0.1 ps and the port window by 1.7 ps, so the clock
+tree must stay as it is in any change to this layout.
+
+The project's own checks on the final layout pass: ``make check-final`` (utilization 52.8%,
+SLVT share 0% of 93,646 cells) and ``make scan-shift`` (17 chains, 19,822 flops, 2,470
+cycles, 382 s).
+
+Second repair round, tried
+--------------------------
+
+The post-route repair stage was run once more on the final database with sign-off's
+extraction of it (variant ``base-r2``, not routed). The stage treats its input as a fresh
+routed layout, so it removed 61 buffers in series and 250 below setup misses again and
+regrouped 11 clock-gate enables, and it ended at setup +5.2 ps and hold +8.0 ps in its own
+timing with far more change than six endpoints need::
+
+    post-route repair: 478 cells added, 3668 resized, moved or reconnected, 353 removed, 5964 nets rerouted
+
+A last-violation step on the final layout therefore needs a script of its own: the paths
+of the misses only, sizing before buffering, a setup margin that covers the 14 ps between
+the repair's estimate and the extraction, the clock nets and every clock cell left alone,
+and an incremental route of the touched nets.

@@ -44,3 +44,5 @@ full-8,6e7987d,16,post-route repair (rebuffered setup misses; parasitics for cha
 full-8,6e7987d,16,whole sign-off run of the final layout: SIGNOFF FAIL (24 passed; electrical on its pending row; ir 2.64%/2.79%; clocks; slack),-18.1,-112,3.9,0,0,92546,37124,52.7,full-pass-8.rst
 full-9,6e7987d,16,post-route repair (tree without dummy loads; ingress gates aimed 20 ps late; local enable buffers); its detailed route stopped before the end,5.0,,-6.7,0,0,,37157,,full-pass-9.rst
 eco-full9,6e7987d + eco patch,16,ECO through incremental global route,100.25,,-67.37,,,93771,36872,52.8,eco-full9.rst
+full-9,6e7987d,16,post-route repair with the hold step ahead of register pins and its detailed route (1 h 11 min),5.0,,8.0,0,0,,37177,52.8,full-pass-9.rst
+full-9,6e7987d,16,whole sign-off run of the final layout: SIGNOFF FAIL (25 passed; clocks and ir only on stale pending rows; slack open),-8.6,-36.9,2.3,0,0,93646,37177,52.8,full-pass-9.rst

@@ -10,51 +10,37 @@ answered with a NACK and logged in a time-tagged fault log that software drains
 over APB. The block is ASAP7, one flat level with 21 SRAM macros, clocked at
 1.0 GHz at SS (0.63 V, 100 C).
 
-![layout of full-8, the final layout after its post-route repair, north up: SRAM macros outlined and named, bank 0 along the north edge and bank 1 along the south, pending buffer pairs in the middle band, standard cells coloured by unit](doc/images/layout.png)
+![layout of full-9, the final layout after its post-route repair, north up: SRAM macros outlined and named, bank 0 along the north edge and bank 1 along the south, pending buffer pairs in the middle band, standard cells coloured by unit](doc/images/layout.png)
 
-The picture is the final layout of full-8 on the 218.79 x 327.25 um outline,
+The picture is the final layout of full-9 on the 218.79 x 327.25 um outline,
 after its post-route repair, drawn by `make picture`
 (scripts/layout_picture.py) from the DEF of its database, without wires or
 power grid. Each pixel takes the colour of the unit with the most cell area in
-it. The placement that full-6 to full-8 share has its density in
+it. The placement that full-6 to full-9 share has its density in
 doc/images/placed.png and its global-route congestion map in
 doc/images/congestion.png, and doc/images/routed.png is full-6's routed layout
 with every wire, drawn by `make final` (flow/scripts/final.tcl).
 
-The design is **not signed off**. The last whole sign-off run, of
-full-8's final layout (commit cb1db52, RTL 6e7987d, runs/full-pass-8.rst),
-ended SIGNOFF FAIL after 3 h 02 min with 24 checks passing. `electrical`
-failed only on its pending row, which is now removed since slew and
-capacitance pass everywhere, and setup (-18.1 ps on 8 endpoints), the clock
-checks (port-register skew and clock-pin slew) and IR drop (2.64% on VDD,
-2.79% on VSS) stay open. The targets table below gives its figures.
+The design is **not signed off**. The last whole sign-off run, of full-9's
+final layout (commit 3ffb135, RTL 6e7987d, runs/full-pass-9.rst), ended
+SIGNOFF FAIL after 3 h 30 min with 25 checks passing. Setup is the one open
+miss: -8.6 ps at SS on 6 endpoints (TNS -36.9 ps). `clocks` and `ir` failed
+only on their pending rows, under which nothing failed any more, and those
+rows are removed. Port registers stand within 48.3 ps of the mean clock
+(limit 50), clock-pin slew reaches 59.9 ps at TT (limit 60) and static drop is
+2.28% on VDD and 2.12% on VSS (limit 2.5%). The targets table below gives the
+run's figures.
 
-full-8 (runs/full-pass-8.rst) keeps full-7's synthesis, placement, clock tree
-and routed layout on the outline of the 52% target (die 71,599 um2 against the
-71,600 um2 goal) and rebuilds the post-route repair (commit cb1db52). The
-repair now reads sign-off's extraction before the constraints, estimates every
-net that it changes, rebuilds the buffer tree below a setup miss's chain of
-buffers, and repairs setup and hold once more after the last slew repair. Its
-detailed route ended clean in 1 h 01 min (peak 40.9 GB), and the final layout
-stands at 52.7% utilization with 92,546 cells. Against full-7's final layout,
-setup went from -49.7 ps on 16 endpoints to -18.1 ps on 8, slew from 8 pins
-over the limit to none, and hold passes at every corner in both modes. The 8
-setup misses are all enables of the ingress port 1 beat gates' copies (open
-items).
-
-full-9 (runs/full-pass-9.rst) rebuilds full-8 from the clock tree with the
-tree stage of commits cadeed5 and 0416bc2 and the post-route repair of commit
-5cea65b: no dummy loads from the tree builder (full-8's worst clock-pin slew
-came from one), `pclk` leaves brought to their registers, and the 374 gates
-whose enables come from the ingress ports aimed 20 ps behind the mean clock.
-Its global route read setup at -17.2 ps (full-7: -34.9 ps), and on the routed
-layout's extraction no clock-gate enable had under 10 ps of setup slack. The
-post-route repair then reached setup +5.0 ps in its own timing, but hold
-stopped at -6.7 ps on 75 ingress beat registers at SS (RSZ-0064), whose clocks
-now come 81 ps after the port budgets' reference register on the early-late
-split. The repair's detailed route was stopped after 52 minutes, in its second
-pass, so that the session could land, and full-9 has no final layout. It has
-not been through sign-off, so the targets table stays with full-8's run.
+full-9 keeps full-7's synthesis and placement on the outline of the 52% target
+(die 71,599 um2 against the 71,600 um2 goal) and rebuilds everything from the
+clock tree: no dummy loads from the tree builder, `pclk` leaves brought to
+their registers, the 374 gates whose enables come from the ingress ports aimed
+20 ps behind the mean clock, and a post-route repair that puts a delay buffer
+ahead of each register pin that hold repair leaves under its margin. Its
+detailed route ended clean in 1 h 42 min (peak 40.8 GB), and the repair's own
+route in 1 h 11 min. The six setup misses are outputs of
+`g_bank[0].u_bank.u_ctx_update.s5_may_push`, whose fanout tree the repair had
+rebuilt and read at +5.0 ps in its own timing.
 
 ## RTL freeze
 
@@ -69,32 +55,32 @@ through the ECO flow (eco/).
 
 ## Targets and results
 
-The figures come from the whole sign-off run of full-8's final layout
-(commit cb1db52, RTL 6e7987d, runs/full-pass-8.rst), unless the row names
+The figures come from the whole sign-off run of full-9's final layout
+(commit 3ffb135, RTL 6e7987d, runs/full-pass-9.rst), unless the row names
 another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput on the sustained workload | 64 GB/s | 64.0 GB/s | bench `+test=workload`, sign-off of full-8 |
+| Throughput on the sustained workload | 64 GB/s | 64.0 GB/s | bench `+test=workload`, sign-off of full-9 |
 | Hit latency | 7 cycles | 6 cycles | bench `+test=latency`, same |
-| Power at the workload | none (the IR limit is judged at it) | 147.2 mW | sign-off of full-8 |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass | sign-off of full-8 (full-5: 99.7% lines, 99.2% branches, 96.7% of mutants, 90% of control mutants) |
-| Gate-level simulation, equivalence, structure, crossings, rtl | pass | pass | sign-off of full-8 (structure with the allowances in signoff/pru.toml) |
+| Power at the workload | none (the IR limit is judged at it) | 147.3 mW | sign-off of full-9 |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass | sign-off of full-9 (full-5: 99.7% lines, 99.2% branches, 96.7% of mutants, 90% of control mutants) |
+| Gate-level simulation, equivalence, structure, crossings, rtl | pass | pass | sign-off of full-9 (structure with the allowances in signoff/pru.toml) |
 | Four-state reset simulation | no unknown control output | pass (2,874 samples) | `make four-state`, RTL 6576369 |
-| Setup at SS, `func`, extracted | WNS 0 | -18.1 ps, 8 endpoints, TNS -0.11 ns, all at the ingress port 1 beat gates' enables | sign-off of full-8 |
-| Hold, extracted | 0 | +3.9 ps, passes in both modes at every corner | same |
+| Setup at SS, `func`, extracted | WNS 0 | -8.6 ps, 6 endpoints, TNS -36.9 ps, all from `s5_may_push` of bank 0 through the repair's rebuilt fanout tree | sign-off of full-9 |
+| Hold, extracted | 0 | +2.3 ps, passes in both modes at every corner | same |
 | Slew, capacitance | 320 ps, Liberty | pass | same |
-| Port registers from the mean clock | 50 ps at each corner | 73.7 ps at SS (26 of 5,338 over, `u_fetch.r_data[42]`), 54.0 ps at TT (24), 51.5 ps at FF (2) | same |
-| Clock-pin slew at TT | 60 ps | 76.0 ps, 14 of 19,836 pins over (`u_egress.head_body[97]`) | same |
-| Static IR drop at the workload's power | 2.5% | 2.64% on VDD (at `clkbuf_9_446__f_clk_regs`), 2.79% on VSS (at a balance delay buffer) | same |
+| Port registers from the mean clock | 50 ps at each corner | 48.3 ps at SS, 46.0 ps at TT, 45.9 ps at FF, none of 5,338 over | same |
+| Clock-pin slew at TT | 60 ps | 59.9 ps, none of 19,836 pins over | same |
+| Static IR drop at the workload's power | 2.5% | 2.28% on VDD (at `balance_tap_208`), 2.12% on VSS (at a balance delay buffer) | same |
 | Routing rules, opens and shorts | none | pass (6 of 6 items) | same |
 | DRC and LVS of the GDS | clean | pass | same |
-| Global-route overflow, router violations | 0, 0 | 0, 0, and 0 after the repair's own route | full-7 and full-8 flow logs |
-| Die area | at most 71,600 um2 | 71,599 um2 (218.79 x 327.25 um) | sign-off of full-8 (goals) |
-| Standard cells | about 50,000 (locked plan 100,000). The specification corrects this estimate to about 82,000 after synthesis and 92,000 in the layout, with 16 miss entries. | 82,318 after synthesis, 92,546 in the final layout | full-8 |
-| Utilization (cells, taps and macros over the core) | 52% within 1 point | 52.7% | `make check-final`, full-8 |
+| Global-route overflow, router violations | 0, 0 | 0, 0, and 0 after the repair's own route | full-9 flow logs |
+| Die area | at most 71,600 um2 | 71,599 um2 (218.79 x 327.25 um) | sign-off of full-9 (goals) |
+| Standard cells | about 50,000 (locked plan 100,000). The specification corrects this estimate to about 82,000 after synthesis and 92,000 in the layout, with 16 miss entries. | 82,318 after synthesis, 93,646 in the final layout | full-9 |
+| Utilization (cells, taps and macros over the core) | 52% within 1 point | 52.8% | `make check-final`, full-9 |
 | SLVT share of cells | at most 35% | 0% | same |
-| Scan shift through every chain | 17 chains | 17 of 17 (19,822 flops, 2,470 cycles) on the final netlist | `make scan-shift`, full-8 |
+| Scan shift through every chain | 17 chains | 17 of 17 (19,822 flops, 2,470 cycles) on the final netlist | `make scan-shift`, full-9 |
 
 ### Earlier passes
 
@@ -172,65 +158,41 @@ over the 20 minutes aimed at, bound by timing-driven global placement (about
 
 ## Open items
 
+- Setup at SS: -8.6 ps on 6 endpoints (TNS -36.9 ps) on full-9's final
+  layout, all outputs of `g_bank[0].u_bank.u_ctx_update.s5_may_push` through
+  the fanout tree that the post-route repair rebuilt (three buffers of
+  fanout 7, 28 and 30) to `u_egress.w_data[91]` and its neighbours. The
+  repair's own timing read +5.0 ps there. Attempts so far: 40 um gate groups
+  (full-7, -49.7 ps final), the enable's tree rebuilt (full-8, -18.1 ps), and
+  in full-9 the ingress-fed gates aimed 20 ps late with local enable buffers
+  and a hold step ahead of register pins, which cleared every clock-gate
+  enable miss (-8.6 ps). Running the repair stage again on the final layout
+  changed 5,964 nets, since it redoes its buffer removal on any input, so the
+  next step is a last-violation script of its own on the final layout:
+  sizing on the missing paths first, a margin over the 14 ps between the
+  repair's estimate and the extraction, the clock tree left alone (clock-pin
+  slew passes by 0.1 ps and the port window by 1.7 ps) and an incremental
+  route (runs/full-pass-9.rst).
+- The low-credit revision has not been signed. Its ECO stage on full-9's
+  final layout adds 125 cells (6 spares reconnected, no base cell moved)
+  against the limit of 150, and every path through its new cells meets
+  setup (+197.7 ps) and hold (+41.3 ps) at the stage's global-route estimate
+  (runs/eco-full9.rst). Its detailed route needs about 36 GB alone on the
+  machine and waits for a signed base.
 - `make signoff` from a clean checkout does not fit in one session here, and
-  its wall time is not measured. The whole sign-off run of full-8's final
-  layout took 3 h 02 min at 7 cores (peak 13.1 GB in one process), bound by the routing rules check,
-  IR drop (done after 2 h 40 min) and the timing audit behind clocks (2 h 27
-  min), and the flow from the clock tree to the final layout takes about 4.5 h
-  (in full-9: tree 41 min, global route 24 min, detailed route 1 h 42 min,
-  the routed final database and its extraction 36 min, the repair 16 min, and
-  the repair's detailed route, 1 h 01 min in full-8, peak 40.9 GB).
-- Setup misses at the enables of the ingress port 1 beat gates' copies
-  (`ing1_valid` to `u_ingress1.g_slot[3].u_beat2_gate.u_icg_copy7/ENA`):
-  -18.1 ps at SS on 8 endpoints (TNS -0.11 ns) on full-8's final layout, the
-  last one signed. The input arrives 450 ps after the mean clock, the
-  enable's logic takes 190 ps and its tree 144 ps to 20 gate copies (125 ps
-  of slew at the enable), the copy's clock pin leads its registers by the
-  gate's delay, and the gate's setup is 86 ps. Attempts: 40 um gate groups
-  (full-7, -21.0 ps routed), rebuffer chains removed (full-7 final), the
-  enable's tree rebuilt for timing (full-8, -18.1 ps), and in full-9 the
-  gates fed from the ingress ports aimed 20 ps late with every enable under
-  10 ps of slack driven by local buffers in the repair. On full-9's routed
-  extraction no enable was under 10 ps, and the repair's own timing read
-  setup +5.0 ps. Sign-off has not judged full-9.
-- Hold on full-9: the repair stopped at -6.7 ps at SS on 75 ingress beat
-  registers (`ing1_data[70]` to `u_ingress1.g_slot[1].beat1_data[70]`,
-  RSZ-0064 with 346 ps of setup slack on the same path). Those registers'
-  clocks run through the late-aimed gates and two balance delay buffers, and
-  hold at SS sees them 81 ps after the early reference register. The repair
-  stage now puts a delay buffer ahead of each register pin that hold repair
-  leaves under its margin; an earlier form of that step took full-9's hold to
-  +0.52 ps with 35 buffers in the repair's own timing (runs/full-pass-9.rst),
-  and the stage in the repository has not been run.
-- Port registers stood up to 73.7 ps from the mean clock at SS (26 of 5,338,
-  `u_fetch.r_data[42]`), 54.0 ps at TT and 51.5 ps at FF, and clock pins
-  reached 76.0 ps of slew at TT on 14 pins (`u_egress.head_body[97]`), on
-  full-7's tree (full-8's sign-off). The worst slews hung on a leaf placed
-  halfway between its registers and a dummy load of the tree builder, and on
-  a `pclk` leaf at one end of its registers. full-9's tree has no dummy
-  loads, brings `pclk` leaves to their registers and holds port registers to
-  12 ps at its estimate; it is not yet judged by sign-off. The gated
-  registers of the 374 late-aimed gates stand about 20 ps behind the mean by
-  design.
-- Static IR drop was 2.64% on VDD and 2.79% on VSS against 2.5% on full-7's
-  tree (full-6: 2.86% and 3.03%). The worst spots are clock cells, a leaf
-  buffer in the north half (`clkbuf_9_446__f_clk_regs` at 136, 212 um) and a
-  balance delay buffer near the east edge (174.8, 105.8 um). The drop is broad
-  (the thousandth worst node of VDD at 14.2 mV against the 17.5 mV limit), so
-  a few hot spots carry the miss. full-9's tree drops 292 dummy loads and
-  spreads its taps, and adds 1,156 delay buffers; it is not yet judged.
+  its wall time is not measured. The whole sign-off run of full-9's final
+  layout took 3 h 30 min at 7 cores (full-8: 3 h 02 min), bound by the
+  routing rules check, the timing audit behind clocks and IR drop, and the
+  flow from the clock tree to the final layout takes about 5 h (in full-9:
+  tree 41 min, global route 24 min, detailed route 1 h 42 min, the routed
+  final database and its extraction 36 min, the repair 13 min, its detailed
+  route 1 h 11 min at peak 40.8 GB, and the final database 10 min).
 - The flow's `read_constraints` reads the SDC inside
-  `sta::with_output_to_variable`, which would hide an error raised in the
-  SDC; the early check and sign-off read it on their own. Changing it
-  rebuilds every stage from synthesis, so it waits for the next pass from
-  synthesis.
-- The bench's core-reset run read `ID` only in the first cycle after each
-  reset, where an error response with data 0 is also correct, and a wrong `ID`
-  value in the low-credit copy passed it. It now reads `ID` again after that
-  first access, where the interface says an access is served normally; on a
-  copy of the RTL with `ID` set to 5052_0102 the run fails three times, once
-  after each of its core resets, and on the base RTL the bench passes (16 of
-  16 items).
+  `sta::with_output_to_variable`, which catches an error and returns it as
+  its result, so an error in the SDC would not stop a stage; the early check
+  and sign-off read the SDC on their own. The fix changes every stage's
+  inputs from the floorplan, so it waits for the next pass from the
+  floorplan.
 - The scan and four-state simulations need Icarus Verilog 13. CI checks for
   it.
 - Bench mutants that survive: the reset value of a context-queue flag
