@@ -251,3 +251,11 @@ A last-violation step on the final layout therefore needs a script of its own: t
 of the misses only, sizing before buffering, a setup margin that covers the 14 ps between
 the repair's estimate and the extraction, the clock nets and every clock cell left alone,
 and an incremental route of the touched nets.
+
+A probe of that script's first step (not in the repository) loaded the final database with
+sign-off's extraction of both corners and the constraints as the repair stage does, and read
+exactly sign-off's figure, setup -8.64 ps with TNS -36.6 ps. ``repair_timing -setup
+-setup_margin 15 -sequence sizeup,swap -skip_buffer_removal -skip_gate_cloning`` then found 68
+endpoints under the margin and stopped with a segmentation fault in its first move
+(``rsz::SizeUpMove::doMove``). The step will size the cells of the missing paths with
+``replace_cell`` instead, or use the resizer's default sequence.
