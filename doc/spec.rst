@@ -927,6 +927,20 @@ got no guides (full-6). The stage stops if any net has neither a wire nor
 guides. Its detailed route runs in a process of its own (``5_5_reroute``),
 since it needs about 40 GB.
 
+The repaired layout is written as a final database of its own (``repaired/``)
+and extracted by sign-off once more, and the last-violation fix
+(``5_6_lastfix``) times it on that extraction, read before the constraints as
+above. It only sizes up, swaps threshold voltage or swaps the inputs of cells
+on the paths that miss setup or come within a 15 ps margin: it adds and removes
+no cell and leaves every cell on a clock net as it is (they are marked
+do-not-touch while it runs, and the stage stops if one changes), since
+clock-pin slew and port-register skew passed full-9's sign-off by 0.1 ps and
+1.7 ps. Only the resized cells may move in legalization, the nets on a changed
+cell are routed again, and the detailed route again runs in a process of its
+own (``5_7_lastroute``). The margin covers the step from the stage's reading to
+sign-off's: the post-route repair read +5.0 ps on paths that sign-off then read
+at -8.6 ps (full-9).
+
 
 Budgets
 -------

@@ -8,17 +8,27 @@ export ROUTE_THREADS ?= 10
 # a final database of its own (the variant's routed/ folder) and from sign-off's extraction of
 # it (5_4_repair: repair and incremental global route), and from its detailed route in a
 # process of its own (5_5_reroute), which needs as much memory as the first one and runs alone.
-FINAL_FROM ?= 5_5_reroute
+# The repaired layout is then written as a final database of its own (the variant's repaired/
+# folder), sign-off extracts it, and the last-violation fix sizes the cells of the paths that
+# still miss or come within its margin (5_6_lastfix), with their nets routed again in a
+# process of its own (5_7_lastroute).
+FINAL_FROM ?= 5_7_lastroute
 ROUTED_VARIANT = $(FLOW_VARIANT)/routed
 ROUTED = $(FLOW_WORK)/results/asap7/pru/$(ROUTED_VARIANT)
 ORFS_ROUTED = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ROUTED_VARIANT),$(ORFS))
 REPAIR_PARASITICS = build/signoff/$(FLOW_VARIANT)-routed-parasitics
 REPAIR_SPEF_SLOW = $(REPAIR_PARASITICS)/parasitics/SS.spef
 REPAIR_SPEF_FAST = $(REPAIR_PARASITICS)/parasitics/FF.spef
+REPAIRED_VARIANT = $(FLOW_VARIANT)/repaired
+REPAIRED = $(FLOW_WORK)/results/asap7/pru/$(REPAIRED_VARIANT)
+ORFS_REPAIRED = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(REPAIRED_VARIANT),$(ORFS))
+LASTFIX_PARASITICS = build/signoff/$(FLOW_VARIANT)-repaired-parasitics
+LASTFIX_SPEF_SLOW = $(LASTFIX_PARASITICS)/parasitics/SS.spef
+LASTFIX_SPEF_FAST = $(LASTFIX_PARASITICS)/parasitics/FF.spef
 VIEWS = $(FLOW_RESULTS)/views
 VIEW_FILES = $(addprefix $(VIEWS)/pru,.gds .v .lef _ss.spef _tt.spef _ff.spef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc)
 
-.PHONY: cts grt route fill routed repair reroute final views
+.PHONY: cts grt route fill routed repair reroute repaired lastfix lastroute final views
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
@@ -29,6 +39,9 @@ views: $(VIEW_FILES)
 routed: $(ROUTED)/6_final.odb
 repair: $(FLOW_RESULTS)/5_4_repair.odb
 reroute: $(FLOW_RESULTS)/5_5_reroute.odb
+repaired: $(REPAIRED)/6_final.odb
+lastfix: $(FLOW_RESULTS)/5_6_lastfix.odb
+lastroute: $(FLOW_RESULTS)/5_7_lastroute.odb
 
 $(eval $(call stage,4_cts,3_place,cts))
 $(eval $(call stage,5_1_grt,4_cts,grt))
@@ -62,6 +75,32 @@ $(FLOW_RESULTS)/5_4_repair.odb: $(FLOW_RESULTS)/5_4_repair.inputs
 		REPAIR_SPEF_FAST=$(abspath $(REPAIR_SPEF_FAST))
 
 $(eval $(call stage,5_5_reroute,5_4_repair,postroute_route))
+
+# the repaired layout, written as a final database of its own, and sign-off's extraction of it
+$(REPAIRED)/6_final.inputs: $(FLOW_RESULTS)/5_5_reroute.odb flow/scripts/final.tcl content
+	$(hashes)
+
+$(REPAIRED)/6_final.odb: $(REPAIRED)/6_final.inputs
+	$(ORFS_REPAIRED) do-klayout_tech do-klayout
+	QT_QPA_PLATFORM=offscreen $(ORFS_REPAIRED) run RUN_SCRIPT=flow/scripts/final.tcl RUN_LOG_NAME_STEM=6_final \
+		FINAL_FROM=../5_5_reroute
+
+$(LASTFIX_SPEF_SLOW) $(LASTFIX_SPEF_FAST) &: $(REPAIRED)/6_final.odb
+	signoff run signoff/pru.toml -D variant=$(REPAIRED_VARIANT) -D synth_variant=$(FLOW_VARIANT) \
+		--only parasitics -j 4 --out $(LASTFIX_PARASITICS)
+	test -s $(LASTFIX_SPEF_SLOW) && test -s $(LASTFIX_SPEF_FAST)
+
+# the last-violation fix on that extraction, and its detailed route in a process of its own
+$(FLOW_RESULTS)/5_6_lastfix.inputs: $(REPAIRED)/6_final.odb $(LASTFIX_SPEF_SLOW) $(LASTFIX_SPEF_FAST) \
+		flow/scripts/lastfix.tcl $(FLOW_SETTINGS) content
+	$(hashes)
+
+$(FLOW_RESULTS)/5_6_lastfix.odb: $(FLOW_RESULTS)/5_6_lastfix.inputs
+	$(ORFS) run RUN_SCRIPT=flow/scripts/lastfix.tcl RUN_LOG_NAME_STEM=5_6_lastfix \
+		LASTFIX_INPUT=$(abspath $(REPAIRED)/6_final.odb) LASTFIX_SPEF_SLOW=$(abspath $(LASTFIX_SPEF_SLOW)) \
+		LASTFIX_SPEF_FAST=$(abspath $(LASTFIX_SPEF_FAST))
+
+$(eval $(call stage,5_7_lastroute,5_6_lastfix,lastfix_route))
 
 # The GUI draws the pictures off screen.
 $(FLOW_RESULTS)/6_final.inputs: $(FLOW_RESULTS)/$(FINAL_FROM).odb flow/scripts/final.tcl content

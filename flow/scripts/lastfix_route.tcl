@@ -1,0 +1,32 @@
+# Detailed route of the last-violation fix, in a process of its own as the post-route
+# repair's (postroute_route.tcl, of which this is a copy with the stage names changed; that
+# script stays as it is so that the signed stages before this one are not redone).
+read_db $::env(RESULTS_DIR)/5_6_lastfix.odb
+if {![grt::have_routes]} {
+  error "5_6_lastfix.odb has no global routes"
+}
+
+set_thread_count $::env(ROUTE_THREADS)
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $::env(REPORTS_DIR)/5_7_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+if {[repair_antennas]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_7_route_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_7_antennas.rpt
+if {![design_is_routed]} {
+  error "unrouted nets are left"
+}
+set markers 0
+set category [[ord::get_db_block] findMarkerCategory DRC]
+if {$category ne "NULL"} {
+  set markers [$category getMarkerCount]
+}
+puts "router violations: $markers"
+
+# plain fillers in every gap, as in the fill stage
+filler_placement [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
+check_placement -verbose
+global_connect
+report_design_area
+
+write_db $::env(RESULTS_DIR)/5_7_lastroute.odb
