@@ -854,7 +854,13 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-set_placement_padding -global -left 1 -right 1
+# The new cells keep one site clear on each side, as the flow's legalizations do. The padding
+# is given to them only: cells that the base's last-violation fix sized up may abut their
+# neighbours, and with a padding on every cell the check failed on 13 base cells that the
+# ECO does not move.
+foreach inst $new_cells {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
