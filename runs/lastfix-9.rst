@@ -1,0 +1,198 @@
+Last-violation fix on full-9's final layout (full-9 last fix)
+============================================================
+
+full-9's whole sign-off run (commit 3ffb135, runs/full-pass-9.rst) left one real miss: setup
+at SS in ``func``, -8.6 ps on 6 endpoints (TNS -36.9 ps). This run adds the last-violation
+fix to the base flow as two stages after the post-route repair's detailed route, and runs
+them on full-9's repaired layout; every stage before them is full-9's own and was not run
+again (``make final`` found their inputs' hashes unchanged).
+
+Stages
+------
+
+- ``repaired/6_final``: the repaired layout (``5_5_reroute``) as a final database of its own,
+  and sign-off's extraction of it (``signoff --only parasitics``). Its inputs' hashes are
+  those of full-9's ``6_final``, so full-9's final database and the extraction of
+  full-9's sign-off run were put in place for it.
+- ``5_6_lastfix`` (flow/scripts/lastfix.tcl): the layout timed on that extraction, read
+  before the constraints as in the post-route repair; then ``repair_timing -setup
+  -setup_margin 15 -sequence sizeup,swap -skip_buffer_removal -skip_gate_cloning`` inside an
+  incremental global route. Every cell on a clock net is marked do-not-touch while it runs,
+  and the stage stops if one changes, if a cell is added or removed, or if a net is left with
+  neither a wire nor guides. Only resized cells may move in legalization, and the nets on a
+  changed cell lose their wires.
+- ``5_7_lastroute`` (flow/scripts/lastfix_route.tcl): their detailed route, in a process of
+  its own, then ``6_final``.
+
+Cause
+-----
+
+The six endpoints read by sign-off, and again by the stage on the same extraction::
+
+    u_egress.w_data[91]$_DFF_P_/D                        -8.64 (VIOLATED)
+    u_ingress1.g_slot[3].beat2_data[121]$_DFF_P_/D       -7.40 (VIOLATED)
+    u_ingress1.g_slot[1].beat2_data[121]$_DFF_P_/D       -7.20 (VIOLATED)
+    u_egress.w_data[428]$_DFF_P_/D                       -6.81 (VIOLATED)
+    u_ingress1.g_slot[2].beat2_data[121]$_DFF_P_/D       -5.65 (VIOLATED)
+    g_bank[0].u_bank.u_ctx_update.s5_context[14]$_DFFE_PP_/D  -0.86 (VIOLATED)
+
+The post-route repair had read these paths at +5.0 ps on its own estimate of the nets that
+it changed; the extraction of the routed nets read them 14 ps slower. A second run of the
+whole repair stage changed 5,964 nets (runs/full-pass-9.rst), and ``repair_timing`` started
+outside an incremental global route crashed in its first move, in
+``grt::GlobalRouter::addDirtyNet`` called from ``dbInst::swapMaster``. Inside one it runs.
+
+Trials
+------
+
+==========================================  ==============================================
+Trial (variant ``lf1``, not routed)         Result
+==========================================  ==============================================
+the stage without do-not-touch on clock     setup -8.64 to +15.19 ps (76 resized: 35 up,
+cells                                       41 threshold voltage; 12 pin swaps); the stage
+                                            stopped, since the fix had sized up
+                                            ``s5_may_push``, the launching register of the
+                                            worst path, which loads a clock leaf
+the stage as committed                      see below
+==========================================  ==============================================
+
+The stage's own figures
+-----------------------
+
+From the stage's log at commit b46dfa8 (build/flow/logs/asap7/pru/base/5_6_lastfix.log, since
+replaced by the next version's run)::
+
+    before:  worst slack max -8.64, worst slack min 2.41, tns max -36.55
+    [INFO RSZ-0051] Resized 79 instances: 39 up, 0 up match, 0 down, 40 VT
+    [INFO RSZ-0043] Swapped pins on 12 instances.
+    after:   worst slack max 15.40, worst slack min 2.41, tns max 0.00
+    last-violation fix: 75 resized, 86 resized, moved or reconnected, 219 nets rerouted
+    nets without a wire or guides: 0
+
+RSZ counts 79 resizings and the stage 75 cells with a new master: four cells were sized
+twice. Threshold-voltage swaps are from RVT to LVT, and no SLVT cell is used. Legalization
+moved 75 cells by 0.5 um in all (0.3 um at most). Hold stays at +2.41 ps on the stage's
+reading, on ingress port 0's beat registers.
+
+Detailed route and final layout
+-------------------------------
+
+``5_7_lastroute`` at 10 threads (build/flow/logs/asap7/pru/base/5_7_lastroute.log)::
+
+    iteration 0:   857 violations, 46 min 50 s, peak 40.3 GB
+    iteration 1:    29 violations, 45 min 37 s, peak 40.5 GB
+    iterations 2 to 5: 21, 2, 2, 0 violations, 4 min 28 s
+    [INFO DRT-0267] cpu time = 12:36:44, elapsed time = 01:35:57, memory = 37433.23 (MB), peak = 40508.00 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+    router violations: 0
+
+The router sweeps the whole die in its first two iterations whatever the number of changed
+nets: 219 nets took 1 h 36 min, against 1 h 11 min for the post-route repair's 2,476.
+
+The project's checks on the final layout (commit b46dfa8):
+
+====================  ===================================================================
+Check                 Result
+====================  ===================================================================
+``make check-final``  pass: utilization 52.8% (target 52% within 1 point), SLVT 0.0% (0 of
+                      93,646 cells)
+``make scan-shift``   pass: 17 chains, 19,822 flops, 2,470 cycles, 637 s
+ECO stage on it       125 cells added (limit 150), 6 spares, setup +197.39 ps and hold
+                      +40.40 ps through the new cells at its global-route estimate, after
+                      its padding was given to the new cells only (commit a1c4991)
+====================  ===================================================================
+
+The ECO stage first stopped in its placement check (``DPL-0033``, padding check failed on 13
+cells, among them ``place14712``, ``place16107``, ``place18051`` and ``_082454_``, which the
+last-violation fix had sized up). The fix legalizes without the one-site padding that the
+post-route repair sets, so a resized cell may abut its neighbours; the router and sign-off's
+rules judge those places. The ECO now pads only its own new cells. A later pass that runs the
+last-violation fix again should give it the repair's padding.
+
+Sign-off's reading of the result
+--------------------------------
+
+The whole sign-off run of the final layout (commit 64fc0f5, ``signoff run signoff/pru.toml -D
+variant=base -j 7 --record``) read setup at SS in ``func`` from build/signoff/pru/timing/func/SS/setup.rpt::
+
+    g_bank[0].u_bank.u_ctx_update.s5_context[38]$_DFFE_PP_/D   -0.0050   slack (VIOLATED)
+    g_bank[0].u_bank.u_ctx_update.s5_context[14]$_DFFE_PP_/D   -0.0044   slack (VIOLATED)
+    g_bank[0].u_bank.u_ctx_update.s5_context[22]$_DFFE_PP_/D   -0.0005   slack (VIOLATED)
+
+TT and FF setup +137.2 and +212.2 ps; hold +1.2 ps at SS and +4.8 ps at FF in ``func``, and
++1.2 and +4.4 ps in ``shift``. The hand-off views' ``func`` session (``make views``, with
+OpenROAD's own extraction) read the same -5.02 ps, TNS -9.92 ps and hold +1.2 ps.
+
+The six endpoints of full-9 all pass. The three new misses run from
+``g_bank[0].u_bank.u_lookup.s4_way[0]`` through the way compare (``_087148_``,
+``_087153_``, ``place16104``) and a long wire (``place12323`` driving 20 fF, 131.5 ps to
+``_129448_``) into ``s5_context``; ``s5_context[14]`` was one of the six before.
+
+Why the stage's reading was 20 ps too kind
+------------------------------------------
+
+A probe (not in the repository) loaded the repaired layout with the extraction that the stage
+had read, swapped the 75 cells to the stage's masters with ``dbInst::swapMaster`` and no
+parasitic estimate, so that every net kept its extracted parasitics, and timed it:
+
+=========================================  =================  ============  ==============
+Reading                                    worst setup        s5_context    s5_context
+                                                              [14]          [38]
+=========================================  =================  ============  ==============
+the stage (touched nets estimated from     +15.40 ps          over +15      over +15
+placement)
+the same cells on the kept extraction      -0.86 ps           -0.86 ps      +5.14 ps
+sign-off after the nets' new routes        -5.02 ps           -4.41 ps      -5.02 ps
+=========================================  =================  ============  ==============
+
+``repair_timing`` re-estimates every net on a cell that it changes. Those nets had their
+routed wires in the extraction, and their placement estimate left out the detours, so the
+stage saw about 16 ps that was not there; the route of the 219 changed nets then cost up
+to another 10.2 ps. Run without an estimate source, the resizer timed every changed net as
+no wire at all and ended at +15.32 ps after four resizings on the routed result (variant
+``lf2``), which shows the same fault more plainly.
+
+Next step
+---------
+
+A sizing loop of the stage's own that keeps the extraction on every net: each cell on the
+paths under the margin is tried in every master of its family (drive strengths, LVT and
+RVT, none on the list of cells not to use) with ``dbInst::swapMaster``, and the master that
+lowers the sum of the shortfalls under 20 ps is kept if the worst setup slack of the design
+does not get worse and hold does not fall below its value before the stage. The extraction
+is read again at the end and the slack must not move. The margin covers the new routes
+(10.2 ps here). Resized cells get the repair's one-site padding.
+
+The stage's own sizing, on full-9's repaired layout
+---------------------------------------------------
+
+The loop was tried on the repaired layout and the extraction that the first version read
+(variant ``lf3``, 4 threads, 1 h 15 min, of which about 1 h in its first round). That trial's
+script left the clock cells marked do-not-touch in its database, which the committed stage
+undoes; its figures::
+
+    137 endpoints under 20 ps, shortfall 952.08 ps
+    round 0: worst setup 15.79 ps, 5 endpoints under the margin
+    round 1: worst setup 15.79 ps, 4 endpoints under the margin
+    round 2: worst setup 15.79 ps, 4 endpoints under the margin
+    sizing: 68 swaps, shortfall under 20 ps 11.22 ps
+    after:                  worst slack max 15.79, worst slack min 2.41, tns max 0.00
+    extraction read again:  worst slack max 15.79, worst slack min 2.41, tns max 0.00
+    last-violation fix: 68 resized, 68 resized, moved or reconnected, 177 nets rerouted
+
+Legalization moved the resized cells by 5.3 um in all (1.1 um at most), with their padding
+and no placement check failure. The extraction read again gives the same slack to the
+hundredth of a picosecond, so every net kept its extracted parasitics through the swaps. The
+four endpoints left under the margin are enables of the gate copies of ingress port 1's slot
+3 beat 2 (``u_icg_copy15``, ``16``, ``19`` and ``20``, +15.8 to +18.3 ps). Resized cells
+include the ``rebuffer`` cells of ``s5_may_push``'s tree (``rebuffer27092`` BUFx3 to
+BUFx10, ``rebuffer27085`` BUFx6f to BUFx8) and a hold buffer (``hold27121`` BUFx2 to
+BUFx10, with hold kept at +2.41 ps).
+
+If the new routes cost what they cost the first version (up to 10.2 ps), sign-off would read
+about +5 ps. The committed stage was started on the same inputs at 10:20 by ``make
+FLOW_VARIANT=base lastfix``; its detailed route and a whole sign-off run are the next steps.
+
+The extraction check (the slack must not move when the extraction is read again) has not
+yet been seen to fail on a bad input: a copy of the stage that sizes with ``repair_timing``
+would show it, and that run is still to do.
