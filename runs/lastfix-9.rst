@@ -193,6 +193,11 @@ If the new routes cost what they cost the first version (up to 10.2 ps), sign-of
 about +5 ps. The committed stage was started on the same inputs at 10:20 by ``make
 FLOW_VARIANT=base lastfix``; its detailed route and a whole sign-off run are the next steps.
 
-The extraction check (the slack must not move when the extraction is read again) has not
-yet been seen to fail on a bad input: a copy of the stage that sizes with ``repair_timing``
-would show it, and that run is still to do.
+The extraction check (the slack must not move when the extraction is read again) was seen
+to fail on a bad input: a copy of the committed stage (variant ``lfbad``, not in the
+repository) with its margin set to -1,000 ps, so that it sizes nothing, and every net
+estimated from placement before the check, stopped as it should::
+
+    after:                  worst slack max -56.57, worst slack min -58.92, tns max -2506.64
+    extraction read again:  worst slack max -8.64, worst slack min 2.41, tns max -36.55
+    Error: lastfix_bad.tcl, 222 the extraction read again gives other slack: the swaps changed the nets' parasitics
