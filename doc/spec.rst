@@ -930,16 +930,24 @@ since it needs about 40 GB.
 The repaired layout is written as a final database of its own (``repaired/``)
 and extracted by sign-off once more, and the last-violation fix
 (``5_6_lastfix``) times it on that extraction, read before the constraints as
-above. It only sizes up, swaps threshold voltage or swaps the inputs of cells
-on the paths that miss setup or come within a 15 ps margin: it adds and removes
-no cell and leaves every cell on a clock net as it is (they are marked
+above. It only changes the drive strength or threshold voltage of cells on the
+paths that miss setup or come within a 20 ps margin: each such cell is tried in
+every master of its family (LVT or RVT, none on the list of cells not to use),
+and the master that most lowers the sum of the shortfalls is kept if the
+design's worst setup slack gets no worse and hold stays at its value before the
+stage. Every net keeps its extracted parasitics while the cells are chosen, and
+the extraction is read again at the end: the slack must not move. It adds and
+removes no cell and leaves every cell on a clock net as it is (they are marked
 do-not-touch while it runs, and the stage stops if one changes), since
 clock-pin slew and port-register skew passed full-9's sign-off by 0.1 ps and
-1.7 ps. Only the resized cells may move in legalization, the nets on a changed
-cell are routed again, and the detailed route again runs in a process of its
-own (``5_7_lastroute``). The margin covers the step from the stage's reading to
-sign-off's: the post-route repair read +5.0 ps on paths that sign-off then read
-at -8.6 ps (full-9).
+1.7 ps. Only the resized cells may move in legalization, with one site of
+padding each, the nets on a changed cell are routed again, and the detailed
+route again runs in a process of its own (``5_7_lastroute``). The margin
+covers the new routes of the changed nets, which cost up to 10.2 ps in the
+first version of the stage. That version sized with ``repair_timing``, which
+estimates each net that it changes from placement: it read +15.4 ps where the
+kept extraction read -0.86 ps for the same cells and sign-off read -5.0 ps
+after the route.
 
 
 Budgets

@@ -128,6 +128,22 @@ The six endpoints of full-9 all pass. The three new misses run from
 ``_087153_``, ``place16104``) and a long wire (``place12323`` driving 20 fF, 131.5 ps to
 ``_129448_``) into ``s5_context``; ``s5_context[14]`` was one of the six before.
 
+The run's checks, in the order they ended (build/signoff/pru, log of the run)::
+
+    PASS lock, design, size, structure, bench, coverage, placement, crossings, equiv,
+         mutants, gatesim, grid, rtl, power, ir (2 of 2), lvs, electrical (13 of 13),
+         parasitics, corners, drc, macros (19 of 19)
+    FAIL slack  47 of 48 items passed, 5639 s
+         fail setup/func/SS: -0.005023 ns (at least 0), g_bank[0].u_bank.u_lookup.s4_way[0]$_DFF_P_/QN
+         to g_bank[0].u_bank.u_ctx_update.s5_context[38]$_DFFE_PP_/D; 3 of 43295 endpoints miss,
+         by 0.009917 ns in all
+
+``exceptions``, ``clocks``, ``constrained``, ``sdc`` and ``routing`` had not ended after
+3 h 45 min (the timing audit of ``shift`` at SS was still running), and the run was stopped
+at the session's end, so it wrote no verdict and no rows to runs/signoff.csv. The run was
+slower than full-9's (parasitics at 5,632 s against 3,352 s), since the hand-off views, the
+ECO stage and the trials below ran beside it.
+
 Why the stage's reading was 20 ps too kind
 ------------------------------------------
 

@@ -10,9 +10,9 @@ answered with a NACK and logged in a time-tagged fault log that software drains
 over APB. The block is ASAP7, one flat level with 21 SRAM macros, clocked at
 1.0 GHz at SS (0.63 V, 100 C).
 
-![layout of full-9, the final layout after its post-route repair, north up: SRAM macros outlined and named, bank 0 along the north edge and bank 1 along the south, pending buffer pairs in the middle band, standard cells coloured by unit](doc/images/layout.png)
+![layout of full-9 with its last-violation fix, north up: SRAM macros outlined and named, bank 0 along the north edge and bank 1 along the south, pending buffer pairs in the middle band, standard cells coloured by unit](doc/images/layout.png)
 
-The picture is the final layout of full-9 on the 218.79 x 327.25 um outline,
+The picture is the final layout of full-9 with its first last-violation fix (commit b46dfa8) on the 218.79 x 327.25 um outline,
 after its post-route repair, drawn by `make picture`
 (scripts/layout_picture.py) from the DEF of its database, without wires or
 power grid. Each pixel takes the colour of the unit with the most cell area in
@@ -23,13 +23,23 @@ with every wire, drawn by `make final` (flow/scripts/final.tcl).
 
 The design is **not signed off**. The last whole sign-off run, of full-9's
 final layout (commit 3ffb135, RTL 6e7987d, runs/full-pass-9.rst), ended
-SIGNOFF FAIL after 3 h 30 min with 25 checks passing. Setup is the one open
+SIGNOFF FAIL after 3 h 30 min with 25 checks passing. Setup was the one open
 miss: -8.6 ps at SS on 6 endpoints (TNS -36.9 ps). `clocks` and `ir` failed
 only on their pending rows, under which nothing failed any more, and those
 rows are removed. Port registers stand within 48.3 ps of the mean clock
 (limit 50), clock-pin slew reaches 59.9 ps at TT (limit 60) and static drop is
 2.28% on VDD and 2.12% on VSS (limit 2.5%). The targets table below gives the
 run's figures.
+
+A last-violation fix then sized 75 cells of full-9's layout, and a sign-off
+run of that layout (commit 64fc0f5, started as a whole run) read setup at
+-5.0 ps on 3 endpoints (TNS -9.9 ps) and hold +1.2 ps, with 22 checks passing
+and `slack` failing; `exceptions`, `clocks`, `constrained`, `sdc` and
+`routing` had not finished when the run was stopped at the session's end
+(runs/lastfix-9.rst). The fix had read +15.4 ps on placement estimates of the
+nets it changed. It now sizes on the kept extraction, and its database on
+full-9's repaired layout reads +15.79 ps; its route and a whole sign-off run
+are next.
 
 full-9 keeps full-7's synthesis and placement on the outline of the 52% target
 (die 71,599 um2 against the 71,600 um2 goal) and rebuilds everything from the
@@ -67,8 +77,8 @@ another run.
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass | sign-off of full-9 (full-5: 99.7% lines, 99.2% branches, 96.7% of mutants, 90% of control mutants) |
 | Gate-level simulation, equivalence, structure, crossings, rtl | pass | pass | sign-off of full-9 (structure with the allowances in signoff/pru.toml) |
 | Four-state reset simulation | no unknown control output | pass (2,874 samples) | `make four-state`, RTL 6576369 |
-| Setup at SS, `func`, extracted | WNS 0 | -8.6 ps, 6 endpoints, TNS -36.9 ps, all from `s5_may_push` of bank 0 through the repair's rebuilt fanout tree | sign-off of full-9 |
-| Hold, extracted | 0 | +2.3 ps, passes in both modes at every corner | same |
+| Setup at SS, `func`, extracted | WNS 0 | -5.0 ps, 3 endpoints, TNS -9.9 ps, from `s4_way[0]` of bank 0 into `s5_context` (full-9: -8.6 ps, 6 endpoints) | sign-off of full-9 with its last-violation fix (commit 64fc0f5, stopped before its end) |
+| Hold, extracted | 0 | +2.3 ps, passes in both modes at every corner (+1.2 ps with the last-violation fix) | sign-off of full-9 |
 | Slew, capacitance | 320 ps, Liberty | pass | same |
 | Port registers from the mean clock | 50 ps at each corner | 48.3 ps at SS, 46.0 ps at TT, 45.9 ps at FF, none of 5,338 over | same |
 | Clock-pin slew at TT | 60 ps | 59.9 ps, none of 19,836 pins over | same |
@@ -129,7 +139,7 @@ a SIGNOFF PASS from `signoff` counts as signed off.
 | `make ci` | the test command: lock, design, bench, coverage and mutants, the proofs, the flow through placement, the early constraint check, the floorplan and scan check, and the four-state reset simulation |
 | `make bench` | `signoff run signoff/pru.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis through scan stitching, with the placed design's checks |
-| `make final` | clock tree, global and detailed routing, fill, the routed layout as a database of its own (routed/), sign-off's extraction of it (`signoff --only parasitics`), the post-route repair on that extraction (`5_4_repair`: the extraction read before the constraints and every changed net estimated from its placement, rebuffer chains and the buffers below a setup miss's chain removed inside the incremental global route and that net buffered again for timing, slew, setup, hold in function and shift, slew again, setup and hold once more, legalized, routed globally again, and stopped if any net has neither a wire nor guides), its detailed route in a process of its own (`5_5_reroute`), the repaired layout as a database of its own (repaired/) and sign-off's extraction of it, the last-violation fix on that extraction (`5_6_lastfix`: cells on the paths under a 15 ps setup margin sized up, swapped in threshold voltage or swapped in their inputs, no cell added or removed, clock-net cells left alone), its detailed route (`5_7_lastroute`), and the final database, netlist and GDS. Each detailed route needs about 40 GB, so nothing else heavy may run beside it |
+| `make final` | clock tree, global and detailed routing, fill, the routed layout as a database of its own (routed/), sign-off's extraction of it (`signoff --only parasitics`), the post-route repair on that extraction (`5_4_repair`: the extraction read before the constraints and every changed net estimated from its placement, rebuffer chains and the buffers below a setup miss's chain removed inside the incremental global route and that net buffered again for timing, slew, setup, hold in function and shift, slew again, setup and hold once more, legalized, routed globally again, and stopped if any net has neither a wire nor guides), its detailed route in a process of its own (`5_5_reroute`), the repaired layout as a database of its own (repaired/) and sign-off's extraction of it, the last-violation fix on that extraction (`5_6_lastfix`: each cell on the paths under a 20 ps setup margin tried in every drive and threshold of its family with every net keeping its extracted parasitics, no cell added or removed, clock-net cells left alone, and the extraction read again to show the slack unchanged), its detailed route (`5_7_lastroute`), and the final database, netlist and GDS. Each detailed route needs about 40 GB, so nothing else heavy may run beside it |
 | `make views` | the hand-off views of the variant's final layout in its results folder, under views/: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of each mode. The layout is taken as it stands, and `make final views` rebuilds it first |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off run, and the project's checks (floorplan, utilization and SLVT share, scan shift, four-state, proofs) |
 | `make eco-src`, `make eco-bench` | the low-credit revision's RTL and testbench, made by applying the patches in eco/ to a copy in build/eco/src, and its bench (`signoff run signoff/pru_eco.toml --only lock,design,bench`) |
@@ -158,21 +168,21 @@ over the 20 minutes aimed at, bound by timing-driven global placement (about
 
 ## Open items
 
-- Setup at SS: -8.6 ps on 6 endpoints (TNS -36.9 ps) on full-9's final
-  layout, all outputs of `g_bank[0].u_bank.u_ctx_update.s5_may_push` through
-  the fanout tree that the post-route repair rebuilt (three buffers of
-  fanout 7, 28 and 30) to `u_egress.w_data[91]` and its neighbours. The
-  repair's own timing read +5.0 ps there. Attempts so far: 40 um gate groups
-  (full-7, -49.7 ps final), the enable's tree rebuilt (full-8, -18.1 ps), and
-  in full-9 the ingress-fed gates aimed 20 ps late with local enable buffers
-  and a hold step ahead of register pins, which cleared every clock-gate
-  enable miss (-8.6 ps). Running the repair stage again on the final layout
-  changed 5,964 nets, since it redoes its buffer removal on any input, so the
-  next step is a last-violation script of its own on the final layout:
-  sizing on the missing paths first, a margin over the 14 ps between the
-  repair's estimate and the extraction, the clock tree left alone (clock-pin
-  slew passes by 0.1 ps and the port window by 1.7 ps) and an incremental
-  route (runs/full-pass-9.rst).
+- Setup at SS: -5.0 ps on 3 endpoints (TNS -9.9 ps) on the final layout of
+  full-9 with its last-violation fix (commit 64fc0f5, runs/lastfix-9.rst),
+  from `g_bank[0].u_bank.u_lookup.s4_way[0]` through the way compare and a
+  long wire into `g_bank[0].u_bank.u_ctx_update.s5_context[38]`, `[14]` and
+  `[22]`. Attempts: 40 um gate groups (full-7, -49.7 ps), the enable's tree
+  rebuilt (full-8, -18.1 ps), ingress-fed gates aimed late with local enable
+  buffers and a hold step ahead of register pins (full-9, -8.6 ps), and a
+  last-violation fix with `repair_timing` sizing (-5.0 ps), which read
+  +15.4 ps because it re-estimated the nets of every cell that it changed
+  from placement; the same cells on the kept extraction read -0.86 ps. The
+  stage now sizes on the kept extraction (commit efb38b5): on full-9's
+  repaired layout its 68 swaps read +15.79 ps with a 20 ps margin for the
+  new routes, and its database (`5_6_lastfix`) is built. Its detailed route
+  (about 1 h 40 min alone on the machine), the final database and a whole
+  sign-off run are the next steps.
 - The low-credit revision has not been signed. Its ECO stage on full-9's
   final layout adds 125 cells (6 spares reconnected, no base cell moved)
   against the limit of 150, and every path through its new cells meets
