@@ -947,7 +947,9 @@ covers the new routes of the changed nets, which cost up to 10.2 ps in the
 first version of the stage. That version sized with ``repair_timing``, which
 estimates each net that it changes from placement: it read +15.4 ps where the
 kept extraction read -0.86 ps for the same cells and sign-off read -5.0 ps
-after the route.
+after the route. On full-9's repaired layout the stage makes 68 swaps and reads
++15.79 ps, and sign-off reads +9.6 ps at SS after the route of the 177 changed
+nets, so the new routes took about 6.2 ps of the margin (runs/lastfix-9.rst).
 
 
 Budgets

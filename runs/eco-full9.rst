@@ -130,3 +130,21 @@ The detailed route, extraction and the rest of the sign-off of the ECO's layout 
 run, so every slack above rests on the global-route estimate. On full-5 that estimate and
 a placement estimate differed by more than 100 ps on one endpoint, which is the scale
 against which the margins of 198 ps (setup) and 41 ps (hold) should be read.
+
+On the signed base layout
+-------------------------
+
+``make FLOW_VARIANT=base eco-place THREADS=2`` was run again on the signed final layout
+(full-9 with its last-violation fix, commit c8dda6d), beside that layout's sign-off run::
+
+    eco: 125 cells added, 0 moved, 0 removed, 18 reconnected (6 of them spare cells), 282 nets rerouted
+    eco_instances 125 (limit 150)
+    eco worst setup through new cells: 197.39
+    eco worst hold through new cells: 40.40
+    slew violations 0, capacitance 0, fanout 0
+
+The low-credit revision's function checks on the patched sources (``signoff run
+signoff/pru_eco.toml --only lock,design,bench,coverage,mutants -j 3 --out
+build/signoff-ecofunc``, same commit) passed: lock, design, bench (64 GB/s, 6 cycles),
+coverage and mutants, with the base's survivors 18, 105 and 109 and no other. The detailed
+route of ``5_1_eco.odb``, its sign-off and views are next.

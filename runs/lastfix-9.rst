@@ -217,3 +217,91 @@ estimated from placement before the check, stopped as it should::
     after:                  worst slack max -56.57, worst slack min -58.92, tns max -2506.64
     extraction read again:  worst slack max -8.64, worst slack min 2.41, tns max -36.55
     Error: lastfix_bad.tcl, 222 the extraction read again gives other slack: the swaps changed the nets' parasitics
+
+The second version's route and final layout
+-------------------------------------------
+
+``make FLOW_VARIANT=base final`` at commit ad89ebf ran only ``5_7_lastroute`` and
+``6_final``, since the stage's database (built at commit efb38b5) was up to date. Its log
+(build/flow/logs/asap7/pru/base/5_6_lastfix.log) gives the trial's figures again: 137
+endpoints under 20 ps, 68 swaps, worst setup +15.79 ps and hold +2.41 ps on the kept
+extraction, the same after it is read again, and 68 cells legalized by 5.3 um in all.
+
+The detailed route of the 177 changed nets at 10 threads ended clean after 1 h 17 min,
+peak 41.2 GB (build/flow/logs/asap7/pru/base/5_7_lastroute.log)::
+
+    iteration 0:   3532 violations, 36 min 29 s, peak 40.7 GB
+    iteration 1:    124 violations, 36 min 46 s, peak 41.2 GB
+    iteration 2:     53 violations,  2 min 13 s
+    iteration 3:      2 violations
+    iteration 5:      0 violations
+    [INFO ANT-0002] Found 0 net violations.
+    router violations: 0
+
+The hand-off views of the final layout (``make views THREADS=4``, OpenROAD's extraction,
+one corner a session) read, in the sessions that keep the modes' constraints as sign-off
+reads them::
+
+    func, SS:   worst slack max 9.6    worst slack min 4.0    tns max 0.0
+    shift, SS:  worst slack max 5431.3 worst slack min 28.8   tns max 0.0
+
+so the new routes took about 6.2 ps of the 20 ps margin (+15.79 ps on the repaired
+layout's extraction, +9.6 ps after them). The Liberty sessions leave the inputs' driving
+cell out, so an input's edge arrives with no slew, and read hold on the paths from the
+ingress data ports (-34.0 ps at SS on ``u_ingress0.g_slot[0].beat1_data[57]``, -16.3 ps at
+TT, -10.7 ps at FF, seen in a session of the same constraints on the SS extraction); the
+models carry those arcs as hold constraints on the ports, and the sessions are not a
+sign-off reading.
+
+``make check-final`` and ``make scan-shift`` on it::
+
+    pass: utilization 52.8%, target 52% within 1 point
+    pass: SLVT share 0.0% (0 of 93646 cells), limit 35%
+    SCAN SHIFT PASS: 17 chains, 19822 flops, 2470 cycles
+
+Sign-off of the second version's final layout
+---------------------------------------------
+
+With the views' reading in hand the ``pru:slack`` row was removed (commit c8dda6d) and a
+whole sign-off run was started at that commit, alone on the machine but for the ECO stage
+on the new final database, the low-credit revision's function checks and a picture
+(``signoff run signoff/pru.toml -D variant=base -j 8 --record``, build/signoff/pru). It
+ended after 3 h 40 min (14:03 to 17:43), bound by the routing rules check (done at
+13,187 s) and the timing audit of ``func`` at SS ahead of ``exceptions``, ``clocks`` and
+``sdc`` (11,338 s)::
+
+    PASS  slack        48 of 48 items passed, 3650 s
+    PASS  clocks       16 of 16 items passed, 11338 s
+    PASS  ir           2 of 2 items passed, 12486 s
+    PASS  routing      6 of 6 items passed, 13187 s
+    figures: bench_throughput_gbps=64 bench_cycles=7033 bench_hit_latency_cycles=6 synth_cells=82318 die_area_um2=71599 core_area_um2=70393 cell_area_um2=15888 wire_length_um=1.2212e+06 power_mw=147.34 period_ns=1 setup_slack_ns=0.009572 hold_slack_ns=0.00368 timed_endpoints=88147 exceptions=9 excepted_endpoints=340 max_delays_ns=11
+    SIGNOFF PASS pru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed too: lock, size, structure, design, bench, coverage, equiv,
+mutants, grid, placement, gatesim, crossings, lvs, drc, rtl, macros, parasitics,
+electrical, corners, exceptions, constrained, sdc, power and goals.
+
+=============================  ==================  ==================  =====================
+Item                           full-9 (commit      first fix (commit   second fix (commit
+                               3ffb135)            64fc0f5, stopped)   c8dda6d)
+=============================  ==================  ==================  =====================
+setup at SS, ``func``          -8.6 ps, 6 ends     -5.0 ps, 3 ends     +9.6 ps
+setup at TT, FF                passes              +137.2, +212.2 ps   +147.8, +211.7 ps
+hold, worst of both modes      +2.3 ps             +1.2 ps             +3.7 ps (FF), +4.0 ps
+                                                                       (SS)
+slew, capacitance              pass                pass                pass (worst slew
+                                                                       285 ps at SS)
+port registers from the mean   48.3 ps (SS)        not reached         48.3 ps (SS), 45.9 ps
+                                                                       (TT), 45.8 ps (FF)
+clock-pin slew at TT           59.9 ps             not reached         59.9 ps, none of
+                                                                       19,836 pins over
+static IR drop, VDD and VSS    2.28%, 2.12%        passed              2.28%, 2.12%
+power at the workload          147.3 mW            not reached         147.3 mW
+verdict                        SIGNOFF FAIL        no verdict          SIGNOFF PASS
+=============================  ==================  ==================  =====================
+
+The worst setup path at SS is still the first version's, from
+``g_bank[0].u_bank.u_lookup.s4_way[0]`` through the way compare, now into
+``s5_context[36]`` at +9.6 ps; the worst hold is the ingress data input ``ing0_data[57]``
+into ``u_ingress0.g_slot[1].beat1_data[57]`` at FF (+3.7 ps), and the worst output path
+``snd1_rsp_valid`` from the core reset synchronizer (+23.2 ps at SS).

@@ -48,3 +48,5 @@ full-9,6e7987d,16,post-route repair with the hold step ahead of register pins an
 full-9,6e7987d,16,whole sign-off run of the final layout: SIGNOFF FAIL (25 passed; clocks and ir only on stale pending rows; slack open),-8.6,-36.9,2.3,0,0,93646,37177,52.8,full-pass-9.rst
 full-9 last fix,6e7987d,16,last-violation fix on sign-off's extraction of the repaired layout (75 cells resized) and its detailed route (1 h 36 min),15.4,0.0,2.4,0,0,93646,37178,52.8,lastfix-9.rst
 full-9 last fix,6e7987d,16,sign-off of the final layout (commit 64fc0f5) stopped at the session's end: 22 passed; slack failed; exceptions clocks constrained sdc routing not ended,-5.0,-9.9,1.2,0,0,93646,37178,52.8,lastfix-9.rst
+full-9 last fix 2,6e7987d,16,last-violation fix on the kept extraction (68 swaps) and its detailed route (1 h 17 min),9.6,0.0,4.0,0,0,93646,37178,52.8,lastfix-9.rst
+full-9 last fix 2,6e7987d,16,whole sign-off run of the final layout (commit c8dda6d): SIGNOFF PASS (28 passed),9.6,0.0,3.7,0,0,93646,37178,52.8,lastfix-9.rst

@@ -12,8 +12,8 @@ over APB. The block is ASAP7, one flat level with 21 SRAM macros, clocked at
 
 ![layout of full-9 with its last-violation fix, north up: SRAM macros outlined and named, bank 0 along the north edge and bank 1 along the south, pending buffer pairs in the middle band, standard cells coloured by unit](doc/images/layout.png)
 
-The picture is the final layout of full-9 with its first last-violation fix (commit b46dfa8) on the 218.79 x 327.25 um outline,
-after its post-route repair, drawn by `make picture`
+The picture is the signed final layout (full-9 with its last-violation fix,
+commit c8dda6d) on the 218.79 x 327.25 um outline, drawn by `make picture`
 (scripts/layout_picture.py) from the DEF of its database, without wires or
 power grid. Each pixel takes the colour of the unit with the most cell area in
 it. The placement that full-6 to full-9 share has its density in
@@ -21,36 +21,29 @@ doc/images/placed.png and its global-route congestion map in
 doc/images/congestion.png, and doc/images/routed.png is full-6's routed layout
 with every wire, drawn by `make final` (flow/scripts/final.tcl).
 
-The design is **not signed off**. The last whole sign-off run, of full-9's
-final layout (commit 3ffb135, RTL 6e7987d, runs/full-pass-9.rst), ended
-SIGNOFF FAIL after 3 h 30 min with 25 checks passing. Setup was the one open
-miss: -8.6 ps at SS on 6 endpoints (TNS -36.9 ps). `clocks` and `ir` failed
-only on their pending rows, under which nothing failed any more, and those
-rows are removed. Port registers stand within 48.3 ps of the mean clock
-(limit 50), clock-pin slew reaches 59.9 ps at TT (limit 60) and static drop is
-2.28% on VDD and 2.12% on VSS (limit 2.5%). The targets table below gives the
-run's figures.
+The base revision is **signed off**: the whole sign-off run of its final
+layout (commit c8dda6d, RTL 6e7987d, runs/lastfix-9.rst) ended **SIGNOFF
+PASS** after 3 h 40 min, with 28 checks passing and frozen, antenna, rebuilt,
+levels, faults and record not applicable. Setup at SS reads +9.6 ps and hold
++3.7 ps (FF), port registers stand within 48.3 ps of the mean clock (limit 50),
+clock-pin slew reaches 59.9 ps at TT (limit 60) and static drop is 2.28% on
+VDD and 2.12% on VSS (limit 2.5%). The project's own checks pass on it
+(`make check-final`, `make scan-shift`), except the open mutant-18 proof
+listed below. The layout was built stage by stage by make from committed
+files over several sessions; one `make signoff` from a clean checkout has not
+been run in one go (open items). The low-credit revision is not yet signed.
 
-A last-violation fix then sized 75 cells of full-9's layout, and a sign-off
-run of that layout (commit 64fc0f5, started as a whole run) read setup at
--5.0 ps on 3 endpoints (TNS -9.9 ps) and hold +1.2 ps, with 22 checks passing
-and `slack` failing; `exceptions`, `clocks`, `constrained`, `sdc` and
-`routing` had not finished when the run was stopped at the session's end
-(runs/lastfix-9.rst). The fix had read +15.4 ps on placement estimates of the
-nets it changed. It now sizes on the kept extraction, and its database on
-full-9's repaired layout reads +15.79 ps; its route and a whole sign-off run
-are next.
-
-full-9 keeps full-7's synthesis and placement on the outline of the 52% target
-(die 71,599 um2 against the 71,600 um2 goal) and rebuilds everything from the
-clock tree: no dummy loads from the tree builder, `pclk` leaves brought to
+The signed layout is full-9 (full-7's synthesis and placement on the outline
+of the 52% target, die 71,599 um2 against the 71,600 um2 goal, rebuilt from
+the clock tree: no dummy loads from the tree builder, `pclk` leaves brought to
 their registers, the 374 gates whose enables come from the ingress ports aimed
 20 ps behind the mean clock, and a post-route repair that puts a delay buffer
-ahead of each register pin that hold repair leaves under its margin. Its
-detailed route ended clean in 1 h 42 min (peak 40.8 GB), and the repair's own
-route in 1 h 11 min. The six setup misses are outputs of
-`g_bank[0].u_bank.u_ctx_update.s5_may_push`, whose fanout tree the repair had
-rebuilt and read at +5.0 ps in its own timing.
+ahead of each register pin that hold repair leaves under its margin), with a
+last-violation fix on sign-off's extraction of the repaired layout: 68 cells
+resized in their own families with every net keeping its extracted parasitics,
++15.79 ps on that extraction and +9.6 ps after the 177 changed nets were
+routed again (clean in 1 h 17 min, peak 41.2 GB). full-9 alone had ended
+SIGNOFF FAIL at -8.6 ps on 6 endpoints (commit 3ffb135, runs/full-pass-9.rst).
 
 ## RTL freeze
 
@@ -65,45 +58,45 @@ through the ECO flow (eco/).
 
 ## Targets and results
 
-The figures come from the whole sign-off run of full-9's final layout
-(commit 3ffb135, RTL 6e7987d, runs/full-pass-9.rst), unless the row names
+The figures come from the whole sign-off run of the signed final layout
+(commit c8dda6d, RTL 6e7987d, runs/lastfix-9.rst), unless the row names
 another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput on the sustained workload | 64 GB/s | 64.0 GB/s | bench `+test=workload`, sign-off of full-9 |
+| Throughput on the sustained workload | 64 GB/s | 64.0 GB/s | bench `+test=workload`, sign-off of c8dda6d |
 | Hit latency | 7 cycles | 6 cycles | bench `+test=latency`, same |
-| Power at the workload | none (the IR limit is judged at it) | 147.3 mW | sign-off of full-9 |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass | sign-off of full-9 (full-5: 99.7% lines, 99.2% branches, 96.7% of mutants, 90% of control mutants) |
-| Gate-level simulation, equivalence, structure, crossings, rtl | pass | pass | sign-off of full-9 (structure with the allowances in signoff/pru.toml) |
+| Power at the workload | none (the IR limit is judged at it) | 147.3 mW | same |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass | same (full-5: 99.7% lines, 99.2% branches, 96.7% of mutants, 90% of control mutants) |
+| Gate-level simulation, equivalence, structure, crossings, rtl | pass | pass | same (structure with the allowances in signoff/pru.toml) |
 | Four-state reset simulation | no unknown control output | pass (2,874 samples) | `make four-state`, RTL 6576369 |
-| Setup at SS, `func`, extracted | WNS 0 | -5.0 ps, 3 endpoints, TNS -9.9 ps, from `s4_way[0]` of bank 0 into `s5_context` (full-9: -8.6 ps, 6 endpoints) | sign-off of full-9 with its last-violation fix (commit 64fc0f5, stopped before its end) |
-| Hold, extracted | 0 | +2.3 ps, passes in both modes at every corner (+1.2 ps with the last-violation fix) | sign-off of full-9 |
-| Slew, capacitance | 320 ps, Liberty | pass | same |
-| Port registers from the mean clock | 50 ps at each corner | 48.3 ps at SS, 46.0 ps at TT, 45.9 ps at FF, none of 5,338 over | same |
+| Setup at SS, `func`, extracted | WNS 0 | +9.6 ps, from `s4_way[0]` of bank 0 into `s5_context[36]`; +147.8 ps at TT, +211.7 ps at FF | sign-off of c8dda6d |
+| Hold, extracted | 0 | +3.7 ps at FF, +4.0 ps at SS, both modes, on the ingress data inputs | same |
+| Slew, capacitance | 320 ps, Liberty | pass (worst slew 285 ps) | same |
+| Port registers from the mean clock | 50 ps at each corner | 48.3 ps at SS, 45.9 ps at TT, 45.8 ps at FF, none of 5,338 over | same |
 | Clock-pin slew at TT | 60 ps | 59.9 ps, none of 19,836 pins over | same |
 | Static IR drop at the workload's power | 2.5% | 2.28% on VDD (at `balance_tap_208`), 2.12% on VSS (at a balance delay buffer) | same |
 | Routing rules, opens and shorts | none | pass (6 of 6 items) | same |
 | DRC and LVS of the GDS | clean | pass | same |
-| Global-route overflow, router violations | 0, 0 | 0, 0, and 0 after the repair's own route | full-9 flow logs |
-| Die area | at most 71,600 um2 | 71,599 um2 (218.79 x 327.25 um) | sign-off of full-9 (goals) |
-| Standard cells | about 50,000 (locked plan 100,000). The specification corrects this estimate to about 82,000 after synthesis and 92,000 in the layout, with 16 miss entries. | 82,318 after synthesis, 93,646 in the final layout | full-9 |
-| Utilization (cells, taps and macros over the core) | 52% within 1 point | 52.8% | `make check-final`, full-9 |
+| Global-route overflow, router violations | 0, 0 | 0, 0, and 0 after both later routes | full-9 and last-fix flow logs |
+| Die area | at most 71,600 um2 | 71,599 um2 (218.79 x 327.25 um) | sign-off of c8dda6d (goals) |
+| Standard cells | about 50,000 (locked plan 100,000). The specification corrects this estimate to about 82,000 after synthesis and 92,000 in the layout, with 16 miss entries. | 82,318 after synthesis, 93,646 in the final layout | same |
+| Utilization (cells, taps and macros over the core) | 52% within 1 point | 52.8% | `make check-final` on the signed layout |
 | SLVT share of cells | at most 35% | 0% | same |
-| Scan shift through every chain | 17 chains | 17 of 17 (19,822 flops, 2,470 cycles) on the final netlist | `make scan-shift`, full-9 |
+| Scan shift through every chain | 17 chains | 17 of 17 (19,822 flops, 2,470 cycles) on the final netlist | `make scan-shift` on the signed layout |
 
 ### Earlier passes
 
-| Item | full-5 (whole run) | full-6 | full-7 | full-8 (whole run) |
-|---|---|---|---|---|
-| Outline | 222 x 333 um | 218.79 x 327.25 um | same | same |
-| Setup at SS | -51.7 ps, 167 endpoints | -51.2 ps routed | -21.0 ps routed, -49.7 ps final | -18.1 ps final, 8 endpoints |
-| Hold | -2.5 ps | -4.0 ps routed | passes final | passes |
-| Slew over 320 ps | 49 pins | 69 pins routed | 8 pins final | none |
-| Port registers at SS | 73 ps, 7 over | 50.4 ps, 3 over | not judged | 73.7 ps, 26 over |
-| Clock-pin slew at TT | 86.5 ps, 1,644 over | 68.4 ps, 7 over | not judged | 76.0 ps, 14 over |
-| IR drop VDD, VSS | 3.33%, 3.09% | 2.86%, 3.03% | not judged | 2.64%, 2.79% |
-| Records | runs/full-pass-5.rst | runs/full-pass-6.rst | runs/full-pass-7.rst | runs/full-pass-8.rst |
+| Item | full-5 (whole run) | full-6 | full-7 | full-8 (whole run) | full-9 (whole run) |
+|---|---|---|---|---|---|
+| Outline | 222 x 333 um | 218.79 x 327.25 um | same | same | same |
+| Setup at SS | -51.7 ps, 167 endpoints | -51.2 ps routed | -21.0 ps routed, -49.7 ps final | -18.1 ps final, 8 endpoints | -8.6 ps final, 6 endpoints |
+| Hold | -2.5 ps | -4.0 ps routed | passes final | passes | +2.3 ps |
+| Slew over 320 ps | 49 pins | 69 pins routed | 8 pins final | none | none |
+| Port registers at SS | 73 ps, 7 over | 50.4 ps, 3 over | not judged | 73.7 ps, 26 over | 48.3 ps, none over |
+| Clock-pin slew at TT | 86.5 ps, 1,644 over | 68.4 ps, 7 over | not judged | 76.0 ps, 14 over | 59.9 ps, none over |
+| IR drop VDD, VSS | 3.33%, 3.09% | 2.86%, 3.03% | not judged | 2.64%, 2.79% | 2.28%, 2.12% |
+| Records | runs/full-pass-5.rst | runs/full-pass-6.rst | runs/full-pass-7.rst | runs/full-pass-8.rst | runs/full-pass-9.rst |
 
 full-7 and full-8 share full-7's clock tree, so the clock and IR figures of full-8 are
 those of full-7's tree: 40 um gate groups and 618 balance taps, against full-6's 32 um
@@ -168,35 +161,23 @@ over the 20 minutes aimed at, bound by timing-driven global placement (about
 
 ## Open items
 
-- Setup at SS: -5.0 ps on 3 endpoints (TNS -9.9 ps) on the final layout of
-  full-9 with its last-violation fix (commit 64fc0f5, runs/lastfix-9.rst),
-  from `g_bank[0].u_bank.u_lookup.s4_way[0]` through the way compare and a
-  long wire into `g_bank[0].u_bank.u_ctx_update.s5_context[38]`, `[14]` and
-  `[22]`. Attempts: 40 um gate groups (full-7, -49.7 ps), the enable's tree
-  rebuilt (full-8, -18.1 ps), ingress-fed gates aimed late with local enable
-  buffers and a hold step ahead of register pins (full-9, -8.6 ps), and a
-  last-violation fix with `repair_timing` sizing (-5.0 ps), which read
-  +15.4 ps because it re-estimated the nets of every cell that it changed
-  from placement; the same cells on the kept extraction read -0.86 ps. The
-  stage now sizes on the kept extraction (commit efb38b5): on full-9's
-  repaired layout its 68 swaps read +15.79 ps with a 20 ps margin for the
-  new routes, and its database (`5_6_lastfix`) is built. Its detailed route
-  (about 1 h 40 min alone on the machine), the final database and a whole
-  sign-off run are the next steps.
-- The low-credit revision has not been signed. Its ECO stage on full-9's
+- The low-credit revision has not been signed. Its ECO stage on the signed
   final layout adds 125 cells (6 spares reconnected, no base cell moved)
   against the limit of 150, and every path through its new cells meets
-  setup (+197.7 ps) and hold (+41.3 ps) at the stage's global-route estimate
-  (runs/eco-full9.rst). Its detailed route needs about 36 GB alone on the
-  machine and waits for a signed base.
+  setup (+197.39 ps) and hold (+40.40 ps) at the stage's global-route
+  estimate (`make eco-place` at commit c8dda6d; on full-9's own final layout
+  the same, runs/eco-full9.rst). Its function checks (`signoff run
+  signoff/pru_eco.toml --only lock,design,bench,coverage,mutants`) pass on
+  the patched sources. Its detailed route needs about 36 GB alone on the
+  machine, and its sign-off, views and release 1.0 follow.
 - `make signoff` from a clean checkout does not fit in one session here, and
-  its wall time is not measured. The whole sign-off run of full-9's final
-  layout took 3 h 30 min at 7 cores (full-8: 3 h 02 min), bound by the
-  routing rules check, the timing audit behind clocks and IR drop, and the
-  flow from the clock tree to the final layout takes about 5 h (in full-9:
-  tree 41 min, global route 24 min, detailed route 1 h 42 min, the routed
-  final database and its extraction 36 min, the repair 13 min, its detailed
-  route 1 h 11 min at peak 40.8 GB, and the final database 10 min).
+  its wall time is not measured. From the stage times of the signed layout,
+  the base flow alone takes about 8 h 10 min serially (synthesis through
+  placement 41 min, tree 27 min, global route 25 min, three detailed routes
+  of 1 h 42 min, 1 h 11 min and 1 h 17 min at 10 threads, two extractions by
+  sign-off about 40 min each, the repair 13 min, the last-violation fix
+  49 min), and its whole sign-off run took 3 h 40 min at 8 cores, bound by
+  the routing rules check and the timing audit of `func` at SS.
 - The flow's `read_constraints` reads the SDC inside
   `sta::with_output_to_variable`, which catches an error and returns it as
   its result, so an error in the SDC would not stop a stage; the early check
