@@ -105,13 +105,36 @@ scan-shift: $(FLOW_RESULTS)/6_final.odb
 scan-shift-tests: $(FLOW_RESULTS)/6_final.odb
 	bash tests/scan_damage/run.sh $(FLOW_RESULTS)/6_final.v
 
-# Everything from a clean checkout to GDS, with the post-route repair on sign-off's own
-# parasitics, then the whole sign-off and the project's own checks. Each check runs even when
-# one before it fails, and the target fails if any did.
+# Everything from a clean checkout to GDS for both revisions, then both whole sign-offs and the
+# project's own checks. The base's layout comes first, with the post-route repair on sign-off's
+# own parasitics; the low-credit revision is synthesized from its patched copy and laid out as an
+# ECO on the base's final database. Each detailed route runs alone, since one takes 41 GB of the
+# 48. The two sign-off runs (about 13 GB each, their timing audits one thread each) then run side
+# by side with the project's checks. Each check runs even when one before it fails, and the
+# target fails if any did; SIGNOFF_LOGS keeps each part's output.
+SIGNOFF_LOGS = build/signoff-logs
+SIGNOFF_ECO = signoff run signoff/pru_eco.toml
+
+.PHONY: signoff signoff-parts signoff-base signoff-eco signoff-checks
 signoff:
 	$(MAKE) FLOW_VARIANT=base final
-	status=0; \
-	$(SIGNOFF) -D variant=base || status=1; \
-	$(MAKE) -k FLOW_VARIANT=base check-floorplan check-final scan-shift || status=1; \
-	$(MAKE) -k four-state proofs || status=1; \
+	$(MAKE) FLOW_VARIANT=base eco-synth eco-final
+	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	-$(MAKE) --no-print-directory -j 3 signoff-base signoff-eco signoff-checks
+	@status=0; \
+	for part in base eco checks; do \
+	  result=$$(cat $(SIGNOFF_LOGS)/$$part.status 2>/dev/null); \
+	  echo "make signoff: $$part $${result:-no result}"; \
+	  [ "$$result" = pass ] || status=1; \
+	done; \
 	exit $$status
+
+signoff_base = $(SIGNOFF) -D variant=base -j 6
+signoff_eco = $(SIGNOFF_ECO) -j 6
+signoff_checks = $(MAKE) --no-print-directory -j 1 -k FLOW_VARIANT=base check-floorplan check-final scan-shift \
+	eco-check-final eco-scan-shift four-state proofs THREADS=1
+
+signoff-base signoff-eco signoff-checks: signoff-%:
+	@if $(signoff_$*) > $(SIGNOFF_LOGS)/$*.log 2>&1; then echo pass; else echo FAIL; fi \
+	  > $(SIGNOFF_LOGS)/$*.status
+	@tail -n 40 $(SIGNOFF_LOGS)/$*.log

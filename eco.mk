@@ -27,10 +27,13 @@ eco-bench: eco-src
 ECO_VARIANT ?= eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/pru/$(ECO_VARIANT)
 
-# The base's stages would rebuild this variant from the frozen sources.
+# The base's stages would rebuild this variant from the frozen sources, so the variant is
+# named only for its hand-off views, which follow the final layout's content and start no stage.
 ifeq ($(FLOW_VARIANT),$(ECO_VARIANT))
-$(error FLOW_VARIANT=$(ECO_VARIANT) is the low-credit revision, whose layout comes from make eco-final)
+ifneq ($(or $(filter-out views,$(MAKECMDGOALS)),$(if $(MAKECMDGOALS),,default)),)
+$(error FLOW_VARIANT=$(ECO_VARIANT) is the low-credit revision, whose layout comes from make eco-final and whose views from make eco-views)
 endif
+else
 ECO_ORFS = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
 ECO_FILES = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(LOW_CREDIT)/design.json'))['files']))")
 
@@ -51,7 +54,7 @@ $(ECO_RESULTS)/1_2_yosys.v: $(ECO_RESULTS)/1_synth.odb
 # memory as the base's own, so it is a stage of its own that can wait for the machine.
 ECO_BASE ?= $(FLOW_WORK)/results/asap7/pru/base/6_final.odb
 
-.PHONY: eco-place eco-final eco-scan-shift
+.PHONY: eco-place eco-final eco-scan-shift eco-check-final eco-views
 
 eco-place: $(ECO_RESULTS)/5_1_eco.odb
 eco-final: $(ECO_RESULTS)/6_final.odb
@@ -82,3 +85,12 @@ $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 # shift through every chain of the ECO's netlist
 eco-scan-shift: $(ECO_RESULTS)/6_final.odb
 	bash scripts/scan_shift_sim.sh $(ECO_RESULTS)/6_final.v build/scan/$(ECO_VARIANT)
+
+# utilization and SLVT share of the ECO's final layout
+eco-check-final: $(ECO_RESULTS)/6_final.odb
+	$(ECO_ORFS) run RUN_SCRIPT=scripts/check_final.tcl RUN_LOG_NAME_STEM=6_check_final
+
+# the ECO layout's hand-off views, made by the base's rules on its final database
+eco-views: $(ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory views FLOW_VARIANT=$(ECO_VARIANT)
+endif

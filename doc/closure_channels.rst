@@ -308,3 +308,43 @@ adds a macro grid over each SRAM, whose M7 straps take about a quarter of M7
 over the SRAMs (see the specification, section Power grid and IR drop).
 
 The congestion, pin access and router figures of full-6 are not yet recorded.
+
+
+Pin access in the ECO route
+---------------------------
+
+The low-credit revision's ECO adds 125 cells to the signed base layout and
+routes its changed nets again in a detailed route of their own
+(flow/scripts/eco_route.tcl). Its first run stopped at 70% of the router's
+first iteration, after 23 minutes::
+
+    [ERROR DRT-1231] Pin u_ctx_b1_m2.u_macro/wd_in[74] does not have access point
+
+Pin access itself found an access point on every macro pin in that run
+(``#macroNoAp = 0``), the pin's net (``net14421``) was not changed by the ECO,
+and no ECO cell stands within 6 um of the pin. The cause is where the pin
+lies against the router's windows. The router works in windows of 7 gcells,
+and in its first three iterations, which rip up and route every net, the
+windows start at gcell lines 0, 5 and 2 (mod 7). Two context SRAMs,
+``u_ctx_b0_m2`` and ``u_ctx_b1_m2``, have their east edge at x = 131.680 um,
+and gcell line 231 of the global router's grid (570 nm gcells from x = 0)
+lies at x = 131.670 um, inside each of their 267 east-edge pins (M4,
+131.656 to 131.680 um), and is a window start of the first iteration. A
+check of every macro signal pin against the grid found no other macro whose
+pins a vertical grid line crosses; horizontal lines cross single pins on the
+macros' edges, as in every earlier route.
+
+The base's routes met the same line and finished; the router's source is not
+on this machine, so which condition of the ECO route made the window east of
+the line fail is not known. The buffers that drive these SRAMs' write data,
+``net14421``'s driver among them, stand east of the line at x = 133.9 um, so
+the nets cross it.
+
+The fix moves the router's grid, not the layout. For the ECO route the
+gcell grid starts one gcell further west (x = -0.570 um, 384 columns), so
+that the line is line 232 (1 mod 7), which no window of the first three
+iterations starts at. Whole gcells keep the global route's guides on the
+grid, and the global router's own grid is put back before the database is
+written; the stage stops if it finds another grid than the one it was written
+for, or if the grid was not put back. The second run passed the first
+iteration at the same point and went on (runs/eco-1.rst).
