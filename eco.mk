@@ -72,13 +72,48 @@ $(ECO_RESULTS)/5_2_eco_route.inputs: $(ECO_RESULTS)/5_1_eco.odb flow/scripts/eco
 $(ECO_RESULTS)/5_2_eco_route.odb: $(ECO_RESULTS)/5_2_eco_route.inputs
 	$(ECO_ORFS) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
 
-$(ECO_RESULTS)/6_final.inputs: $(ECO_RESULTS)/5_2_eco_route.odb flow/scripts/final.tcl content
+# The routed ECO layout is written as a final database of its own (the eco variant's routed/
+# folder), sign-off extracts it, and the threshold fix swaps cells of the paths under its
+# margin between their LVT and RVT masters on that extraction (5_3_eco_vtfix), which changes
+# no pin, place or wire, so that no net is routed again.
+ECO_ROUTED_VARIANT = $(ECO_VARIANT)/routed
+ECO_ROUTED = $(FLOW_WORK)/results/asap7/pru/$(ECO_ROUTED_VARIANT)
+ECO_ORFS_ROUTED = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_ROUTED_VARIANT),$(ORFS))
+ECO_PARASITICS = build/signoff/$(ECO_VARIANT)-routed-parasitics
+ECO_SPEF_SLOW = $(ECO_PARASITICS)/parasitics/SS.spef
+ECO_SPEF_FAST = $(ECO_PARASITICS)/parasitics/FF.spef
+
+.PHONY: eco-vtfix
+eco-vtfix: $(ECO_RESULTS)/5_3_eco_vtfix.odb
+
+$(ECO_ROUTED)/6_final.inputs: $(ECO_RESULTS)/5_2_eco_route.odb flow/scripts/final.tcl content
+	$(hashes)
+
+$(ECO_ROUTED)/6_final.odb: $(ECO_ROUTED)/6_final.inputs
+	$(ECO_ORFS_ROUTED) do-klayout_tech do-klayout
+	QT_QPA_PLATFORM=offscreen $(ECO_ORFS_ROUTED) run RUN_SCRIPT=flow/scripts/final.tcl RUN_LOG_NAME_STEM=6_final \
+		FINAL_FROM=../5_2_eco_route
+
+$(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) &: $(ECO_ROUTED)/6_final.odb
+	signoff run signoff/pru_eco.toml -D variant=$(ECO_ROUTED_VARIANT) --only parasitics -j 4 --out $(ECO_PARASITICS)
+	test -s $(ECO_SPEF_SLOW) && test -s $(ECO_SPEF_FAST)
+
+$(ECO_RESULTS)/5_3_eco_vtfix.inputs: $(ECO_ROUTED)/6_final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) \
+		flow/scripts/eco_vtfix.tcl $(FLOW_SETTINGS) content
+	$(hashes)
+
+$(ECO_RESULTS)/5_3_eco_vtfix.odb: $(ECO_RESULTS)/5_3_eco_vtfix.inputs
+	$(ECO_ORFS) run RUN_SCRIPT=flow/scripts/eco_vtfix.tcl RUN_LOG_NAME_STEM=5_3_eco_vtfix \
+		VTFIX_INPUT=$(abspath $(ECO_ROUTED)/6_final.odb) VTFIX_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) \
+		VTFIX_SPEF_FAST=$(abspath $(ECO_SPEF_FAST))
+
+$(ECO_RESULTS)/6_final.inputs: $(ECO_RESULTS)/5_3_eco_vtfix.odb flow/scripts/final.tcl content
 	$(hashes)
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.inputs
 	$(ECO_ORFS) do-klayout_tech do-klayout
 	QT_QPA_PLATFORM=offscreen $(ECO_ORFS) run RUN_SCRIPT=flow/scripts/final.tcl RUN_LOG_NAME_STEM=6_final \
-		FINAL_FROM=5_2_eco_route
+		FINAL_FROM=5_3_eco_vtfix
 
 $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 

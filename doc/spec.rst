@@ -1198,7 +1198,12 @@ is added. Every base cell keeps its place. The stages write the flow variant
    * - ``make eco-final``
      - ``flow/scripts/eco_route.tcl``: detailed route of the changed nets and
        fill (``5_2_eco_route.odb``), then the base's final stage for the
-       database, DEF, netlist and GDS.
+       database, DEF, netlist and GDS. For the route the router's gcell grid
+       starts one gcell west of the global router's, so that no window edge
+       of the router's first iterations runs through the east-edge pins of
+       ``u_ctx_b0_m2`` and ``u_ctx_b1_m2`` (Channel and pin-access closure,
+       Pin access in the ECO route); the global router's grid is put back
+       before the database is written.
 
 The edit finds its points by register name and follows buffers and inverters
 from there, so it does not depend on the base's gate names.

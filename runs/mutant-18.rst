@@ -245,7 +245,12 @@ limit (``PROOF_TIMEOUT=1200``, three tasks at a time) ``ok_lookup1`` passes in 3
 ``ok_rank`` none in 1,000 s. Earlier runs with other limits agree: ``ok_unique`` and ``ok_lookup1`` found no result in 900 s, and
 ``ok_link`` and ``ok_rank`` none in 400 s also when their assertion was checked for a single
 index chosen as any constant. ``ok_offer1`` passed in 89 s with an earlier set of groups that
-lacked ``ok_unique`` and the per-position counts. Because the step of every group assumes all
+lacked ``ok_unique`` and the per-position counts. On the RTL of commit 6e7987d the six groups
+left undecided were run once more with a 10,800 s limit (``PROOF_TIMEOUT=10800``, six tasks
+at a time, ``python3 tests/proofs/pending_lists.py build/proofs/lists-s12a g05 g12 g13 g14
+g15`` and the same for ``g16``): ``ok_unique``, ``ok_owner``, ``ok_ends``, ``ok_link``,
+``ok_rank`` and ``ok_members`` each ran into the limit (``TIMEOUT``, 10,802 s) in the
+induction step with no result. Because the step of every group assumes all
 the others, the passing groups prove nothing on their own until every group passes.
 
 Other attempts

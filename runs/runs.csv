@@ -50,3 +50,5 @@ full-9 last fix,6e7987d,16,last-violation fix on sign-off's extraction of the re
 full-9 last fix,6e7987d,16,sign-off of the final layout (commit 64fc0f5) stopped at the session's end: 22 passed; slack failed; exceptions clocks constrained sdc routing not ended,-5.0,-9.9,1.2,0,0,93646,37178,52.8,lastfix-9.rst
 full-9 last fix 2,6e7987d,16,last-violation fix on the kept extraction (68 swaps) and its detailed route (1 h 17 min),9.6,0.0,4.0,0,0,93646,37178,52.8,lastfix-9.rst
 full-9 last fix 2,6e7987d,16,whole sign-off run of the final layout (commit c8dda6d): SIGNOFF PASS (28 passed),9.6,0.0,3.7,0,0,93646,37178,52.8,lastfix-9.rst
+eco-1,6e7987d + eco patch,16,ECO detailed route on the signed base layout (commit 846099b): stopped by DRT-1231 at 70% of its first iteration,,,,0,,93771,37192,52.8,eco-1.rst
+eco-1,6e7987d + eco patch,16,ECO detailed route with the router's grid one gcell west (commit 6f9f5c1): clean in 1 h 06 min,,,,0,0,93771,37192,52.8,eco-1.rst
