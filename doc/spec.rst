@@ -1203,7 +1203,21 @@ is added. Every base cell keeps its place. The stages write the flow variant
        of the router's first iterations runs through the east-edge pins of
        ``u_ctx_b0_m2`` and ``u_ctx_b1_m2`` (Channel and pin-access closure,
        Pin access in the ECO route); the global router's grid is put back
-       before the database is written.
+       before the database is written. The routed layout is written as a
+       final database of its own (the variant's routed/ folder), sign-off
+       extracts it, and the threshold fix follows (below), whose result is
+       the ECO's final database, netlist and GDS.
+   * - ``make eco-vtfix``
+     - ``flow/scripts/eco_vtfix.tcl``: the threshold fix (``5_3_eco_vtfix``).
+       On sign-off's extraction of the routed ECO layout, the cells of the
+       paths under a 10 ps setup margin are swapped between the RVT and LVT
+       masters of the same cell, which differ only in their threshold
+       implant layers, one at a time, each kept only if it lowers the sum of
+       shortfalls without worsening the worst setup or hold. No pin, place or
+       wire changes, so no net is routed again and the extraction still
+       holds, which the stage shows by reading it again; it stops if any
+       cell was added, moved, rewired or changed in more than its threshold,
+       or any wire changed. Clock-net cells and registers are left alone.
 
 The edit finds its points by register name and follows buffers and inverters
 from there, so it does not depend on the base's gate names.

@@ -173,3 +173,29 @@ sign-off run above, in 9 minutes::
 
 The stage's -3.74 ps before the swaps is sign-off's -3.736 ps, and the extraction read again
 gives the same +11.32 ps.
+
+The fixed layout was written as a final database in a scratch variant (``eco/vtfix``, by
+flow/scripts/final.tcl from ``5_3_eco_vtfix.odb``, as ``make eco-final`` now does into the eco
+variant) while the whole run above went on, and the checks that a threshold swap can change
+were run on it (``signoff run signoff/pru_eco.toml -D variant=eco/vtfix --only
+parasitics,slack,corners,electrical,equiv,frozen -j 3 --out build/signoff/eco-vtfix-check``)::
+
+    PASS  equiv        6 of 6 items passed, 146 s
+    PASS  frozen       6 of 6 items passed, 322 s
+    PASS  parasitics   3 of 3 items passed, 1165 s
+    PASS  electrical   13 of 13 items passed, 1165 s
+    PASS  slack        48 of 48 items passed, 1169 s
+    PASS  corners      11 of 11 items passed, 1169 s
+    figures: period_ns=1 setup_slack_ns=0.009769 hold_slack_ns=0.003224
+    SIGNOFF PARTIAL pru_eco (not signed off): 6 passed; not run: lock, design, ...
+
+Sign-off's setup figure, +9.77 ps, is the output budget of ``wr_bready`` from
+``u_core_rst_sync.stage2`` (``output_setup/func/SS``); between registers the worst is
++13.79 ps (``s5_context[109]`` to ``s5_context[117]``), where the stage read +11.32 ps over
+all its endpoints, so the stage and sign-off do not read the output budgets alike and the
+stage's figure is not sign-off's for ports. The reset path is one that the ECO slowed: the
+inverter ``_077886_`` after ``u_core_rst_sync.stage2`` drives 4 loads and 40.7 fF in the ECO
+layout against 2 and 9.1 fF in the base. Hold is +3.22 ps (``ing0_data[57]``, as in the
+base). The swaps pass
+the frozen check (ports, pins, pin order, outline, clock tree and placement as the base left
+them). A whole sign-off run of the fixed layout has not been made yet.

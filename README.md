@@ -31,7 +31,20 @@ VDD and 2.12% on VSS (limit 2.5%). The project's own checks pass on it
 (`make check-final`, `make scan-shift`), except the open mutant-18 proof
 listed below. The layout was built stage by stage by make from committed
 files over several sessions; one `make signoff` from a clean checkout has not
-been run in one go (open items). The low-credit revision is not yet signed.
+been run in one go (open items).
+
+The low-credit revision is **not yet signed off**. Its ECO on the signed
+layout adds 125 cells, moves none and takes 6 spares (`eco_instances` 125
+against the limit of 150), and its detailed route is clean in 1 h 06 min
+(runs/eco-1.rst). The whole sign-off run of the routed ECO layout (commit
+6f9f5c1) ended @@VERDICT@@, with slack the only failing check: setup at SS
+read -3.7 ps on 2 clock-gate enables of the egress, behind credit bits of
+bank 1 that the ECO's new gates load. The threshold fix of the ECO layout
+(`make eco-vtfix`: 6 cells swapped between their RVT and LVT masters, which
+changes no pin, place or wire) brings setup at sign-off to +9.8 ps and hold to
++3.2 ps, and sign-off's slack, corners, electrical, equivalence and frozen
+checks pass on it (`--only`, runs/eco-1.rst). Its whole sign-off run has not
+been made yet, so release 1.0 is not made (open items).
 
 The signed layout is full-9 (full-7's synthesis and placement on the outline
 of the 52% target, die 71,599 um2 against the 71,600 um2 goal, rebuilt from
@@ -152,7 +165,8 @@ by side at pinned thread counts (the bench with coverage and mutants at 3
 threads, the proofs, the four-state simulation, and synthesis through placement
 at 8, then the place checks, the early check and the floorplan check together),
 logs each part to build/ci/, and fails if any part fails or leaves no result.
-On a clean clone of commit 7b9db0e with an empty HOME it passed in 3,409 s,
+The CI of the last landing (commit 846099b, a clean clone with an empty HOME)
+passed in 2,996 s. On a clean clone of commit 7b9db0e it passed in 3,409 s,
 while the same machine ran full-6's tree and global route at 8 threads and two
 other layout jobs; synthesis through placement took 2,844 s of it. The run
 before the parts were made parallel took 2,198 s on a quiet machine. CI is
@@ -161,23 +175,32 @@ over the 20 minutes aimed at, bound by timing-driven global placement (about
 
 ## Open items
 
-- The low-credit revision has not been signed. Its ECO stage on the signed
-  final layout adds 125 cells (6 spares reconnected, no base cell moved)
-  against the limit of 150, and every path through its new cells meets
-  setup (+197.39 ps) and hold (+40.40 ps) at the stage's global-route
-  estimate (`make eco-place` at commit c8dda6d; on full-9's own final layout
-  the same, runs/eco-full9.rst). Its function checks (`signoff run
-  signoff/pru_eco.toml --only lock,design,bench,coverage,mutants`) pass on
-  the patched sources. Its detailed route needs about 36 GB alone on the
-  machine, and its sign-off, views and release 1.0 follow.
+- The low-credit revision is not signed off. The whole sign-off run of its
+  routed layout (commit 6f9f5c1) failed on slack only (-3.7 ps at SS on 2
+  endpoints); the threshold fix stage that followed passes sign-off's
+  timing, electrical, equivalence and frozen checks (+9.8 ps, +3.2 ps), and
+  the whole run of the fixed layout is the next step (runs/eco-1.rst). Its
+  views have been written from the fixed layout in a scratch variant, and
+  `make eco-views` writes them in place once `make eco-final` has written
+  the fixed layout into the eco variant.
+- Release 1.0 is not made. `signoff run --release` needs nothing open, and
+  `pending_reread` stands in signoff/pending (below) and the low-credit
+  revision has no whole passing run; `--release` was therefore not run on
+  either revision.
 - `make signoff` from a clean checkout does not fit in one session here, and
   its wall time is not measured. From the stage times of the signed layout,
   the base flow alone takes about 8 h 10 min serially (synthesis through
   placement 41 min, tree 27 min, global route 25 min, three detailed routes
   of 1 h 42 min, 1 h 11 min and 1 h 17 min at 10 threads, two extractions by
   sign-off about 40 min each, the repair 13 min, the last-violation fix
-  49 min), and its whole sign-off run took 3 h 40 min at 8 cores, bound by
-  the routing rules check and the timing audit of `func` at SS.
+  49 min). The low-credit revision adds its synthesis (14 min at 2
+  threads), the ECO stage (about 4 min), its detailed route (1 h 06 min),
+  two final databases (about 10 min each), sign-off's extraction of the
+  routed ECO layout (about 40 min) and the threshold fix (9 min), about
+  2 h 30 min. A whole sign-off run took 3 h 40 min at 8 cores, bound by the
+  routing rules check and the timing audit of `func` at SS; `make signoff`
+  runs the two revisions' runs side by side, so the estimate from a clean
+  checkout is about 14 h 20 min, against a session of 8 h.
 - The flow's `read_constraints` reads the SDC inside
   `sta::with_output_to_variable`, which catches an error and returns it as
   its result, so an error in the SDC would not stop a stage; the early check
@@ -193,5 +216,5 @@ over the 20 minutes aimed at, bound by timing-driven global placement (about
   pending-buffer write enable held on during a replay's read, which changes
   no output by reasoning. Its whole-unit proof is undecided and stands open
   as `pending_reread` in signoff/pending. With the list invariants of
-  `make proofs-open`, 12 of its 18 groups pass and 6 stay undecided
-  (runs/mutant-18.rst).
+  `make proofs-open`, 12 of its 18 groups pass and 6 stay undecided, also
+  with a 3 h limit each (runs/mutant-18.rst).
