@@ -116,10 +116,19 @@ Sign-off of the routed ECO layout
 ---------------------------------
 
 ``signoff run signoff/pru_eco.toml -j 8 --record`` on the routed layout (commit 6f9f5c1)
-found setup at SS short on two clock-gate enables::
+ended after 1 h 52 min (the routing check last, at 6,734 s), with setup at SS short on two
+clock-gate enables and every other check passing::
 
     FAIL  slack        47 of 48 items passed, 2172 s
             fail setup/func/SS: -0.003736 ns (at least 0), g_bank[1].u_bank.u_ctx_update.s5_context[109]$_DFF_P_/QN to u_egress.g_place[3].u_gate.u_icg_copy26/ENA; 2 of 43295 endpoints miss, by 0.005448 ns in all
+    PASS  frozen       6 of 6 items passed, 836 s
+    PASS  ir           2 of 2 items passed, 5322 s
+    PASS  routing      6 of 6 items passed, 6734 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: ... power_mw=147.37 period_ns=1 setup_slack_ns=-0.003736 hold_slack_ns=0.003224 ... eco_instances=125
+    SIGNOFF FAIL pru_eco (not signed off): 28 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+Its record wrote the run's figures for ``pru_eco`` to runs/signoff.csv.
 
 The same endpoint reads +33.8 ps in the signed base (from ``s5_context[63]``), and bank 1's
 other context-update paths lost about as much (``s5_context[119]`` +41.7 to +4.1 ps, the
@@ -199,3 +208,18 @@ layout against 2 and 9.1 fF in the base. Hold is +3.22 ps (``ing0_data[57]``, as
 base). The swaps pass
 the frozen check (ports, pins, pin order, outline, clock tree and placement as the base left
 them). A whole sign-off run of the fixed layout has not been made yet.
+
+Hand-off views
+--------------
+
+``make FLOW_VARIANT=base eco-views THREADS=4`` wrote the eleven views of the fixed layout
+into the eco variant's views/ folder in about 15 minutes, beside the whole run below. The
+constraint sessions at SS read what sign-off read::
+
+    7_views_func.log:  worst slack max 9.8   worst slack min 3.2
+    7_views_shift.log: worst slack max 5431.2 worst slack min 28.8
+
+The Liberty sessions, timed without the input driving cell as in the base (doc/integration.rst,
+Hand-off views), read hold -32.6 ps at SS, -15.4 ps at TT and -10.1 ps at FF, against -34.0, -16.3 and
+-10.7 ps for the base's views; the sessions print only the worst slack, and they are not a
+sign-off reading.

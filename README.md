@@ -37,7 +37,7 @@ The low-credit revision is **not yet signed off**. Its ECO on the signed
 layout adds 125 cells, moves none and takes 6 spares (`eco_instances` 125
 against the limit of 150), and its detailed route is clean in 1 h 06 min
 (runs/eco-1.rst). The whole sign-off run of the routed ECO layout (commit
-6f9f5c1) ended @@VERDICT@@, with slack the only failing check: setup at SS
+6f9f5c1) ended SIGNOFF FAIL after 1 h 52 min with 28 checks passing and slack the only failing one: setup at SS
 read -3.7 ps on 2 clock-gate enables of the egress, behind credit bits of
 bank 1 that the ECO's new gates load. The threshold fix of the ECO layout
 (`make eco-vtfix`: 6 cells swapped between their RVT and LVT masters, which
@@ -98,6 +98,25 @@ another run.
 | SLVT share of cells | at most 35% | 0% | same |
 | Scan shift through every chain | 17 chains | 17 of 17 (19,822 flops, 2,470 cycles) on the final netlist | `make scan-shift` on the signed layout |
 
+### Low-credit revision
+
+The ECO on the signed base layout (runs/eco-1.rst). The routed layout's whole run is
+commit 6f9f5c1; the fixed layout is the threshold fix on it (commit 7059c98), checked with
+`--only` where a threshold swap can change a figure.
+
+| Target | Limit | Routed ECO layout, whole run | After the threshold fix |
+|---|---|---|---|
+| Verdict | SIGNOFF PASS | SIGNOFF FAIL, 28 passed, slack failed | whole run not yet made |
+| ECO instances (`cells_added + cells_moved`) | 150 | 125 (6 spares taken, none moved) | 125 (6 cells swapped in threshold only) |
+| Setup at SS, `func`, extracted | WNS 0 | -3.7 ps on 2 endpoints (`s5_context[109]` of bank 1 to egress clock-gate enables) | +9.8 ps (output budget of `wr_bready`), +13.8 ps between registers |
+| Hold, extracted | 0 | +3.2 ps (`ing0_data[57]`) | +3.2 ps |
+| Frozen ports, pins, pin order, outline, clock tree, placement | unchanged | pass | pass |
+| Equivalence to the patched RTL's synthesis | pass | pass | pass |
+| Bench, coverage, mutants, gate-level simulation | pass | pass (64 GB/s, 6 cycles; survivors 18, 105, 109 as in the base) | not changed by the fix |
+| Routing, DRC, LVS, IR, clocks, electrical | pass | pass | electrical pass; the rest not yet run |
+| Utilization, SLVT share | 52% within 1 point, 35% | 52.8%, 0% (`make eco-check-final`) | 0% SLVT (swaps go to LVT) |
+| Scan shift | 17 chains | 17 of 17 (`make eco-scan-shift`) | connectivity unchanged |
+
 ### Earlier passes
 
 | Item | full-5 (whole run) | full-6 | full-7 | full-8 (whole run) | full-9 (whole run) |
@@ -149,7 +168,7 @@ a SIGNOFF PASS from `signoff` counts as signed off.
 | `make views` | the hand-off views of the variant's final layout in its results folder, under views/: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of each mode. The layout is taken as it stands, and `make final views` rebuilds it first |
 | `make signoff` | everything from a clean checkout to GDS for both revisions (the base's `make final`, then the low-credit revision's `make eco-synth eco-final`, each detailed route alone on the machine), then the two whole sign-off runs (`signoff/pru.toml` and `signoff/pru_eco.toml`, 6 cores each) side by side with the project's checks (floorplan, utilization and SLVT share and scan shift of both layouts, four-state, proofs). Each part logs to build/signoff-logs/, and the target fails if any part fails or leaves no result |
 | `make eco-src`, `make eco-bench` | the low-credit revision's RTL and testbench, made by applying the patches in eco/ to a copy in build/eco/src, and its bench (`signoff run signoff/pru_eco.toml --only lock,design,bench`) |
-| `make eco-synth`, `make eco-place`, `make eco-final` | the low-credit revision in the flow variant `eco`: synthesis of the patched copy, the ECO on the base's final database with its incremental global route, then detailed route, fill and the final database, netlist and GDS (doc/spec.rst, Layout ECO); `make eco-scan-shift` shifts through every chain of its netlist, `make eco-check-final` checks its utilization and SLVT share, and `make eco-views` writes its hand-off views as `make views` does for the base |
+| `make eco-synth`, `make eco-place`, `make eco-final` | the low-credit revision in the flow variant `eco`: synthesis of the patched copy, the ECO on the base's final database with its incremental global route, then detailed route and fill, the routed layout as a database of its own (eco/routed/), sign-off's extraction of it, the threshold fix on that extraction (`make eco-vtfix`, `5_3_eco_vtfix`) and the final database, netlist and GDS (doc/spec.rst, Layout ECO); `make eco-scan-shift` shifts through every chain of its netlist, `make eco-check-final` checks its utilization and SLVT share, and `make eco-views` writes its hand-off views as `make views` does for the base |
 | `make picture` | the layout picture above, doc/images/layout.png, from the final database (`DOC_FROM=folder` for another run's results) |
 | `make cells-table` | doc/cells_by_unit.rst, the specification's cells and flops by unit, from the synthesized netlist (same `DOC_FROM`, and `DOC_RUN` to name the run) |
 | `make pin-map` | doc/pin_map.rst, the integration notes' pin map by edge and layer, from the placed database (same `DOC_FROM` and `DOC_RUN`) |
