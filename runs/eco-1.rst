@@ -223,3 +223,35 @@ The Liberty sessions, timed without the input driving cell as in the base (doc/i
 Hand-off views), read hold -32.6 ps at SS, -15.4 ps at TT and -10.1 ps at FF, against -34.0, -16.3 and
 -10.7 ps for the base's views; the sessions print only the worst slack, and they are not a
 sign-off reading.
+
+On the fixed layout in place, ``make FLOW_VARIANT=base eco-check-final THREADS=1`` passed
+(utilization 52.8%, SLVT share 0.0% of 93,771 cells) and ``make FLOW_VARIANT=base
+eco-scan-shift`` passed (``SCAN SHIFT PASS: 17 chains, 19822 flops, 2470 cycles``).
+
+Whole sign-off of the final ECO layout
+--------------------------------------
+
+``signoff run signoff/pru_eco.toml -j 8 --record`` on the fixed layout in place (commit
+59a9c5b; the layout from the stage of commit 7059c98) ran 22:44 to 00:34, 1 h 50 min, the
+routing check last at 6,583 s::
+
+    PASS  slack        48 of 48 items passed, 1972 s
+    PASS  ir           2 of 2 items passed, 5193 s
+    PASS  routing      6 of 6 items passed, 6583 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: ... power_mw=147.37 period_ns=1 setup_slack_ns=0.009769 hold_slack_ns=0.003224 ... eco_instances=125
+    SIGNOFF PASS pru_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=========================================  ==================================================
+Item                                       Figure
+=========================================  ==================================================
+``eco_instances`` (limit 150)              125
+setup at SS, ``func``                      +9.77 ps (output budget of ``wr_bready``)
+hold                                       +3.22 ps (``ing0_data[57]``)
+IR drop VDD, VSS (limit 2.5%)              2.28% at ``balance_tap_208``, 2.12%
+port registers from the mean clock at SS   48.3 ps (limit 50), 0 of 5,338 over
+clock-pin slew at TT (limit 60 ps)         59.9 ps, 0 of 19,836 pins over
+power at the workload                      147.37 mW
+=========================================  ==================================================
+
+The record wrote the run's figures for ``pru_eco`` to runs/signoff.csv.

@@ -28,7 +28,7 @@ pru_eco,hold_slack_ns,0.003224
 pru_eco,max_delays_ns,11
 pru_eco,period_ns,1
 pru_eco,power_mw,147.372
-pru_eco,setup_slack_ns,-0.003736
+pru_eco,setup_slack_ns,0.009769
 pru_eco,synth_cells,82979
 pru_eco,timed_endpoints,88147
 pru_eco,wire_length_um,1.2239e+06

@@ -33,18 +33,18 @@ listed below. The layout was built stage by stage by make from committed
 files over several sessions; one `make signoff` from a clean checkout has not
 been run in one go (open items).
 
-The low-credit revision is **not yet signed off**. Its ECO on the signed
-layout adds 125 cells, moves none and takes 6 spares (`eco_instances` 125
-against the limit of 150), and its detailed route is clean in 1 h 06 min
-(runs/eco-1.rst). The whole sign-off run of the routed ECO layout (commit
-6f9f5c1) ended SIGNOFF FAIL after 1 h 52 min with 28 checks passing and slack the only failing one: setup at SS
-read -3.7 ps on 2 clock-gate enables of the egress, behind credit bits of
-bank 1 that the ECO's new gates load. The threshold fix of the ECO layout
+The low-credit revision is **signed off**: the whole sign-off run of its
+final layout (the threshold fix on the routed ECO layout, commit 59a9c5b,
+runs/eco-1.rst) ended **SIGNOFF PASS** after 1 h 50 min, with 29 checks passing.
+Its ECO on the signed base layout adds 125 cells, moves none and takes 6
+spares (`eco_instances` 125 against the limit of 150), its detailed route is
+clean in 1 h 06 min, and setup at SS reads +9.8 ps and hold +3.2 ps. The
+routed ECO layout's own whole run (commit 6f9f5c1) had ended SIGNOFF FAIL on
+slack only (-3.7 ps at SS on 2 clock-gate enables of the egress, behind
+credit bits of bank 1 that the ECO's new gates load), and the threshold fix
 (`make eco-vtfix`: 6 cells swapped between their RVT and LVT masters, which
-changes no pin, place or wire) brings setup at sign-off to +9.8 ps and hold to
-+3.2 ps, and sign-off's slack, corners, electrical, equivalence and frozen
-checks pass on it (`--only`, runs/eco-1.rst). Its whole sign-off run has not
-been made yet, so release 1.0 is not made (open items).
+changes no pin, place or wire) closed it. Release 1.0 is not made, since the
+mutant-18 proof stands open (open items).
 
 The signed layout is full-9 (full-7's synthesis and placement on the outline
 of the 52% target, die 71,599 um2 against the 71,600 um2 goal, rebuilt from
@@ -101,21 +101,21 @@ another run.
 ### Low-credit revision
 
 The ECO on the signed base layout (runs/eco-1.rst). The routed layout's whole run is
-commit 6f9f5c1; the fixed layout is the threshold fix on it (commit 7059c98), checked with
-`--only` where a threshold swap can change a figure.
+commit 6f9f5c1; the final layout is the threshold fix on it (stage of commit 7059c98), whose
+whole run is commit 59a9c5b.
 
 | Target | Limit | Routed ECO layout, whole run | After the threshold fix |
 |---|---|---|---|
-| Verdict | SIGNOFF PASS | SIGNOFF FAIL, 28 passed, slack failed | whole run not yet made |
+| Verdict | SIGNOFF PASS | SIGNOFF FAIL, 28 passed, slack failed | SIGNOFF PASS, 29 passed (commit 59a9c5b) |
 | ECO instances (`cells_added + cells_moved`) | 150 | 125 (6 spares taken, none moved) | 125 (6 cells swapped in threshold only) |
 | Setup at SS, `func`, extracted | WNS 0 | -3.7 ps on 2 endpoints (`s5_context[109]` of bank 1 to egress clock-gate enables) | +9.8 ps (output budget of `wr_bready`), +13.8 ps between registers |
 | Hold, extracted | 0 | +3.2 ps (`ing0_data[57]`) | +3.2 ps |
 | Frozen ports, pins, pin order, outline, clock tree, placement | unchanged | pass | pass |
 | Equivalence to the patched RTL's synthesis | pass | pass | pass |
-| Bench, coverage, mutants, gate-level simulation | pass | pass (64 GB/s, 6 cycles; survivors 18, 105, 109 as in the base) | not changed by the fix |
-| Routing, DRC, LVS, IR, clocks, electrical | pass | pass | electrical pass; the rest not yet run |
-| Utilization, SLVT share | 52% within 1 point, 35% | 52.8%, 0% (`make eco-check-final`) | 0% SLVT (swaps go to LVT) |
-| Scan shift | 17 chains | 17 of 17 (`make eco-scan-shift`) | connectivity unchanged |
+| Bench, coverage, mutants, gate-level simulation | pass | pass (64 GB/s, 6 cycles; survivors 18, 105, 109 as in the base) | pass |
+| Routing, DRC, LVS, IR, clocks, electrical | pass | pass | pass |
+| Utilization, SLVT share | 52% within 1 point, 35% | 52.8%, 0% (`make eco-check-final`) | 52.8%, 0% |
+| Scan shift | 17 chains | 17 of 17 (`make eco-scan-shift`) | 17 of 17 |
 
 ### Earlier passes
 
@@ -194,18 +194,9 @@ over the 20 minutes aimed at, bound by timing-driven global placement (about
 
 ## Open items
 
-- The low-credit revision is not signed off. The whole sign-off run of its
-  routed layout (commit 6f9f5c1) failed on slack only (-3.7 ps at SS on 2
-  endpoints); the threshold fix stage that followed passes sign-off's
-  timing, electrical, equivalence and frozen checks (+9.8 ps, +3.2 ps), and
-  the whole run of the fixed layout is the next step (runs/eco-1.rst). Its
-  views have been written from the fixed layout in a scratch variant, and
-  `make eco-views` writes them in place once `make eco-final` has written
-  the fixed layout into the eco variant.
 - Release 1.0 is not made. `signoff run --release` needs nothing open, and
-  `pending_reread` stands in signoff/pending (below) and the low-credit
-  revision has no whole passing run; `--release` was therefore not run on
-  either revision.
+  `pending_reread` stands in signoff/pending (below); `--release` was
+  therefore not run on either revision, and neither revision is released.
 - `make signoff` from a clean checkout does not fit in one session here, and
   its wall time is not measured. From the stage times of the signed layout,
   the base flow alone takes about 8 h 10 min serially (synthesis through
@@ -216,8 +207,9 @@ over the 20 minutes aimed at, bound by timing-driven global placement (about
   threads), the ECO stage (about 4 min), its detailed route (1 h 06 min),
   two final databases (about 10 min each), sign-off's extraction of the
   routed ECO layout (about 40 min) and the threshold fix (9 min), about
-  2 h 30 min. A whole sign-off run took 3 h 40 min at 8 cores, bound by the
-  routing rules check and the timing audit of `func` at SS; `make signoff`
+  2 h 30 min. The base's whole sign-off run took 3 h 40 min at 8 cores, bound by
+  the routing rules check and the timing audit of `func` at SS, and the
+  low-credit revision's 1 h 50 min; `make signoff`
   runs the two revisions' runs side by side, so the estimate from a clean
   checkout is about 14 h 20 min, against a session of 8 h.
 - The flow's `read_constraints` reads the SDC inside
