@@ -446,7 +446,8 @@ change its bytes in memory at any time. The change is seen by pastes ordered
 after a flush of the window (see Flush), provided the memory write has
 completed before ``FLUSH`` is written. Software may change the unit's bytes
 only of a window that no sender is using, after flushing it, and must flush it
-again afterwards.
+again afterwards. Software writes the dirty bit and bits 127:124 as 0, and a
+fault state of 0, 1 or 2.
 
 Paste outcome
 ~~~~~~~~~~~~~
@@ -527,7 +528,8 @@ in one cycle, bank 0's leaves first.
 taken at once. Responses with ID 1 must come in write order, as AXI requires
 for one ID. Responses with IDs 0 and 1 may interleave freely. A response other
 than OKAY makes a write-error record. It does not withdraw the ack already
-given for a paste.
+given for a paste. A write-back that ends in an error is not retried, and the
+window's next read takes its unit bytes as memory holds them.
 
 
 AXI read master
@@ -549,8 +551,9 @@ NACKed as for an invalid window.
 
 A context taken after a read error is never written back. Its NACKs change the
 fault state of the cached copy only, and the window's bytes in memory keep
-their values. When the context is evicted or flushed it is dropped without a
-write, and the next miss on the window reads memory again.
+their values. When the context is evicted it is dropped without a write, and
+the next miss on the window reads memory again. A flush reads it again at once,
+as for any clean context.
 
 A read for window ``W`` is never issued while a write-back of ``W`` is waiting
 for its response.
@@ -563,9 +566,10 @@ Access
 ~~~~~~
 
 The APB slave runs on ``pclk`` and carries each access into ``clk`` and back,
-so ``apb_pready`` stays 0 for several cycles. With ``clk`` at 1.0 GHz an access
-takes about 8 to 12 ``pclk`` cycles, and never more than 32 while neither reset
-is asserted. All accesses are 32 bits wide and ``apb_paddr[1:0]`` is ignored.
+so ``apb_pready`` stays 0 for several cycles. With ``clk`` at 1.0 GHz every
+access takes 6 ``pclk`` cycles from its setup cycle to its completion, at every
+phase of the two clocks, and never more than 32 while neither reset is
+asserted. All accesses are 32 bits wide and ``apb_paddr[1:0]`` is ignored.
 
 ``apb_pslverr`` is 1 at the end of an access to an unmapped address, a write to
 a read-only register, a ``FLUSH`` write while ``STATUS.flush_busy`` is 1, and
@@ -680,7 +684,8 @@ time it forms a context address.
 63.
 
 The time counter counts ``clk`` cycles from the end of a core reset and wraps
-after 2^40 cycles, about 18 minutes at 1.0 GHz.
+after 2^40 cycles, about 18 minutes at 1.0 GHz. The counter is 0 in the first
+``clk`` cycle after the core leaves reset.
 
 Interrupt
 ~~~~~~~~~
@@ -725,6 +730,8 @@ Kind   Event             Written when
 4      read error        A read response is not OKAY. The window is the one
                          read.
 5      status change     A port's status changes while ``CTRL.status_log`` is 1.
+                         The record carries the time of the first cycle in
+                         which ``snd{p}_status`` shows the new value.
 6      low-credit        Reserved. Never written in this revision.
 other  reserved          Never written.
 =====  ================  ========================================================
@@ -732,7 +739,9 @@ other  reserved          Never written.
 A replayed paste is logged with the port that brought it. Records made in one
 cycle carry the same time and enter the log in this order: bank 0, bank 1,
 write error, read error, status of port 0, status of port 1. Up to eight
-records wait to be written into the log. A record is dropped, and counted in
+records wait to be written into the log. The waiting records enter the log one
+a cycle, except in the cycle in which the oldest record is fetched after a
+``LOG_HI`` read. A record is dropped, and counted in
 ``LOG_COUNT`` bits 31:16, when it arrives while eight records are waiting, or
 while the log and the waiting records together already hold 256.
 
@@ -771,8 +780,9 @@ must accept every order.
        that order.
    * - Pastes from both ports to one window
      - The order between the ports is the bank arbiter's and is free. Each
-       port's own pastes keep their order, and slots, credits and responses
-       follow the one order chosen.
+       port's own pastes keep their order, and slots, credits and the ack or
+       NACK of each paste follow the one order chosen. Responses on the two
+       ports are not ordered with each other.
    * - Pastes to different windows
      - Order free, for AXI writes and for responses, even on one port.
    * - A paste whose beats arrive with a gap
@@ -851,7 +861,8 @@ to 0 at the next ``clk`` edge.
 Everything in the ``clk`` domain is lost: cached contexts, miss entries,
 waiting pastes, queues, the fault log, the time counter and every register.
 ``CTRL`` returns to 0, so software must enable the unit again. Pastes that
-were not yet answered get no response. Dirty contexts are not written back,
+were not yet answered get no response. The AXI write of an acked paste that has
+not completed is lost as well. Dirty contexts are not written back,
 so their unit bytes in memory are stale. ``rst_n`` is also the reset of the
 AXI slave side, and the slave must not present a response to a transaction
 issued before the reset.
@@ -886,9 +897,9 @@ software repeats any write that was cut. A cut ``LOG_HI`` read may have
 removed its record, and a cut ``TIME_LO`` read may have latched ``TIME_HI``.
 
 After ``presetn`` rises, the APB side waits until any acknowledge from the
-``clk`` side has dropped before it starts a new crossing. An access that starts
-in the first ``pclk`` cycle after the reset ends is served normally. ``irq``
-returns within 4 ``pclk`` cycles.
+``clk`` side has dropped before it starts a new crossing. An access whose setup
+cycle is the first ``pclk`` cycle after ``presetn`` rises is served normally.
+``irq`` returns within 4 ``pclk`` cycles.
 
 Both resets
 ~~~~~~~~~~~

@@ -534,8 +534,8 @@ The sizes follow from the hit pipeline and the throughput target:
        so the context is not carried through cycles 1 to 3.
    * - fault-log record queue
      - 8
-     - Six sources can report in one cycle. The log drains one record a
-       cycle.
+     - Six sources can report in one cycle. The log drains as the
+       Chejura-PRU interface, Fault log, states.
 
 Descriptors are pushed at ``E5``, bank 0 before bank 1, up to two a cycle. A
 descriptor is taken from the queue head, or straight from the push when the
