@@ -308,9 +308,10 @@ paste.
 ``ing{p}_ready`` is a register output, forced to 0 while the core reset is
 asserted, even before a clock edge. It stays 0 after a core reset until the tag
 clear has finished (``STATUS.init_done``) and ``CTRL.enable`` is 1, and it is 0
-whenever ``CTRL.enable`` is 0. It may also fall when the port's data queue has
-no free slot. A paste whose first beat was taken before ``CTRL.enable`` fell
-completes normally once its second beat is taken.
+whenever ``CTRL.enable`` is 0. It may also fall when the port's data queue is
+full (Sender status), and in every cycle in which it is 0 for that reason
+``snd{p}_status`` shows 2 or 3. A paste whose first beat was taken before
+``CTRL.enable`` fell completes normally once its second beat is taken.
 
 Header
 ~~~~~~
@@ -392,14 +393,17 @@ after a core reset.
 Value   State       Condition
 ======  ==========  ======================================================
 3       fault       The port's fault flag is set.
-2       full        The port's data queue has no free slot, or either bank
-                    has no free pending entry, or no miss entry is free.
+2       full        The port's data queue is full, or either bank has no
+                    free pending entry, or no miss entry is free.
 1       near-full   Either bank has at most ``NEAR_FULL.threshold`` free
                     pending entries, or at most 4 miss entries are free.
 0       ready       None of the above.
 ======  ==========  ======================================================
 
-A port's data queue holds four pastes. Each bank has 64 pending entries, and
+A port's data queue holds four pastes, one in each of four slots that the
+port takes in turn. A NACKed or parked paste frees its slot out of turn, so the
+queue is full when the next slot in turn is in use, whether or not another
+slot is free. Each bank has 64 pending entries, and
 there are ``MISS_ENTRIES`` miss entries shared by both banks (``PARAMS``). An
 entry or slot counts as used from the cycle a request that may need it is
 issued, not only once it is filled, so the counts can change without any

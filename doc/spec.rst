@@ -504,7 +504,10 @@ The sizes follow from the hit pipeline and the throughput target:
      - A slot is taken when the first beat arrives at ``E0`` and is freed
        when the W register loads from it at ``E5``. After one registered
        ready it takes a new first beat at ``E7``, 7 cycles in all. At one
-       paste every 2 cycles a port needs ``ceil(7 / 2) = 4`` slots.
+       paste every 2 cycles a port needs ``ceil(7 / 2) = 4`` slots. Slots
+       are taken in turn, and the queue is full, for the ready and for the
+       status, while the next slot in turn is in use (Chejura-PRU
+       interface, Sender status).
    * - egress descriptors, shared
      - 8
      - A slot is reserved at issue and held until the W handshake, 6 cycles.

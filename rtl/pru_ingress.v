@@ -184,6 +184,9 @@ module pru_ingress (
   assign req_slot = issue_ptr;
 
   assign slot_beat2 = beat2;
-  assign queue_full = &busy;
+  // Slots are taken in turn and NACKed or parked pastes free theirs out of order, so the
+  // queue is full when the next slot in turn is busy, the condition that holds the
+  // registered ready at 0 in the next cycle, when the status register shows it.
+  assign queue_full = busy[alloc_ptr];
 
 endmodule

@@ -184,6 +184,7 @@ module pru_tb;
       model.sample_ingress(!rst_n, p, ing_ready[p]);
       model.sample_response(!rst_n, p, rsp_valid[p], rsp_nack[p], rsp_tag[p]);
       model.sample_status(!rst_n, p, snd_status[p]);
+      model.sample_ready_status(!rst_n, p, ing_ready[p], snd_status[p]);
     end
     model.sample_write(!rst_n, wr_awvalid, wr_awready, wr_awaddr, wr_awid, wr_wvalid, wr_wready, wr_wdata, wr_wstrb,
                        wr_bvalid, wr_bready);

@@ -142,6 +142,8 @@
         model.fault_clear_started(request.data[1:0]);
       if (!request.raw && request.write && request.address == REG_CTRL && request.data[0])
         model.enable_allowed = 1;
+      if (!request.raw && request.write && request.address == REG_CTRL)
+        model.ctrl_write_busy = 1;
       if (!request.raw && request.write && request.address == REG_FLUSH)
         model.flush_written(int'(request.data[15:0]));
       apb_transfer(request, data, error, completed, lenient);
@@ -159,6 +161,9 @@
         if (request.write && request.address == REG_FAULT)
           model.fault_clear_finished(request.data[1:0]);
         if (request.write && request.address == REG_CTRL) begin
+          model.ctrl_write_busy = 0;
+          if (request.data[0] && completed && !error)
+            model.enable_on_cycle = cycle;
           model.status_log_active = request.data[2] && rst_n;
           if (!request.data[0]) begin
             model.enable_allowed = 0;
@@ -343,6 +348,8 @@
       reg_read(REG_STATUS, value);
       done = value[0];
     end
+    if (done)
+      model.init_seen = 1;
     if (!done)
       fail("STATUS.init_done did not rise");
   endtask

@@ -96,6 +96,10 @@ class pru_model extends pru_memory;
   longint fault_clear_cycle [2];
   bit enable_allowed;
   longint enable_off_cycle;
+  bit ctrl_write_busy;
+  longint enable_on_cycle;
+  bit init_seen;
+  bit ready_low_unshown [2];
   int core_reset_edges;
   real core_release_time;
 
@@ -133,6 +137,10 @@ class pru_model extends pru_memory;
     end
     enable_allowed = 0;
     enable_off_cycle = 0;
+    ctrl_write_busy = 0;
+    enable_on_cycle = -1;
+    init_seen = 0;
+    ready_low_unshown = '{0, 0};
     writeback_count = 0;
     for (int p = 0; p < 2; p++) begin
       port_responses[p] = 0;
@@ -748,6 +756,8 @@ class pru_model extends pru_memory;
     last_record_time = 0;
     status_log_active = 0;
     enable_allowed = 0;
+    enable_on_cycle = -1;
+    init_seen = 0;
     core_release_cycle = -1;
     slaves_reset();
     foreach (window_known[w])
@@ -773,6 +783,23 @@ class pru_model extends pru_memory;
       fail($sformatf("snd%0d_status is %0d, %0d cycles after a NACK on the port", port, value, cycle - fault_set_cycle[port]));
     if (fault_state[port] == 0 && !fault_clear_pending[port] && cycle > fault_clear_cycle[port] + 3 && value == 2'd3)
       fail($sformatf("snd%0d_status shows a fault, with no NACK since its flag was cleared", port));
+  endfunction
+
+  // Ready and status (interface, Handshake and Sender status): with CTRL.enable 1 and
+  // STATUS.init_done 1, the port's ready falls only when its data queue is full, which the
+  // status shows as 2 (or 3, a fault, above it) by the next cycle at the latest. Checked once
+  // a CTRL write that sets the enable has completed, and not while another is in flight.
+  function void sample_ready_status(bit reset, int port, logic ready, logic [1:0] status);
+    bit steady;
+    bit shown;
+    steady = !reset && init_seen && enable_allowed && !ctrl_write_busy && enable_on_cycle >= 0
+             && cycle > enable_on_cycle + 2;
+    shown = status === 2'd2 || status === 2'd3;
+    if (steady && ready_low_unshown[port] && !shown)
+      fail_once($sformatf("ready status %0d", port),
+                $sformatf("ing%0d_ready was 0 with CTRL.enable 1 and snd%0d_status is %0d, not 2, a cycle later", port,
+                          port, status));
+    ready_low_unshown[port] = steady && ready === 1'b0 && !shown;
   endfunction
 
   function void fault_clear_started(logic [1:0] ports);

@@ -904,7 +904,53 @@
     for (int round = 0; round < 2; round++)
       for (int delay = 0; delay < 7; delay++)
         park_beside_replay(delay % 2, 100 + 5 * (7 * round + delay), delay, round == 1);
+
+    // NACKs free data-queue slots out of turn while AW is held
+    for (int port = 0; port < 2; port++)
+      ready_behind_nacks(port, 170 + 4 * port);
     settle_and_check();
+  endtask
+
+  // With AW held, three acked pastes to a cached window C fill slots 0 to 2: two leave for
+  // the W and skid registers and the third waits in slot 2. Two pastes to an invalid window V
+  // take slots 3 and 0 and are NACKed, which frees both out of turn. A sixth paste is then
+  // offered for 100 cycles while AW stays held; the model's ready and status check runs in
+  // every cycle (interface, Handshake and Sender status).
+  task automatic ready_behind_nacks(int port, int set);
+    int cached;
+    int invalid;
+    int serials [$];
+    int waited;
+    bit answered;
+    model.set_slaves(100, 100, 100, 20, 20, 2, 2, 0);
+    cached = window_id(port, set, 50);
+    invalid = window_id(port, set + 1, 50);
+    define_window(cached, 1, 1000, 16);
+    define_window(invalid, 0, 5, 8);
+    void'(send(port, cached));
+    wait_quiet();
+
+    model.aw_block = 1;
+    for (int i = 0; i < 3; i++)
+      serials.push_back(send(port, cached));
+    for (int i = 0; i < 2; i++)
+      serials.push_back(send(port, invalid));
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      answered = 1;
+      foreach (serials[i])
+        answered &= model.pastes[serials[i]].responded;
+    end while (!answered && waited < 2000);
+    if (!answered)
+      fail($sformatf("port %0d: the five pastes with AW held were not all answered", port));
+    reg_write(REG_FAULT, 32'(1 << port));
+    cycles(4);
+    void'(send(port, cached));
+    cycles(100);
+    model.aw_block = 0;
+    wait_quiet();
   endtask
 
   // three replays wait for W, one in the W register and two in the bank's
