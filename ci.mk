@@ -110,7 +110,8 @@ scan-shift-tests: $(FLOW_RESULTS)/6_final.odb
 # own parasitics; the low-credit revision is synthesized from its patched copy and laid out as an
 # ECO on the base's final database. Each detailed route runs alone, since one takes 41 GB of the
 # 48. The two sign-off runs (about 13 GB each, their timing audits one thread each) then run side
-# by side with the project's checks. Each check runs even when one before it fails, and the
+# by side with the project's checks, the views and their flat shift-mode hold check among them.
+# Each check runs even when one before it fails, and the
 # target fails if any did; SIGNOFF_LOGS keeps each part's output.
 SIGNOFF_LOGS = build/signoff-logs
 SIGNOFF_ECO = signoff run signoff/pru_eco.toml
@@ -132,7 +133,7 @@ signoff:
 signoff_base = $(SIGNOFF) -D variant=base -j 6
 signoff_eco = $(SIGNOFF_ECO) -j 6
 signoff_checks = $(MAKE) --no-print-directory -j 1 -k FLOW_VARIANT=base check-floorplan check-final scan-shift \
-	eco-check-final eco-scan-shift four-state proofs THREADS=1
+	shift-hold shift-hold-tests eco-check-final eco-scan-shift eco-shift-hold four-state proofs THREADS=1
 
 signoff-base signoff-eco signoff-checks: signoff-%:
 	@if $(signoff_$*) > $(SIGNOFF_LOGS)/$*.log 2>&1; then echo pass; else echo FAIL; fi \

@@ -30,7 +30,7 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/pru/$(ECO_VARIANT)
 # The base's stages would rebuild this variant from the frozen sources, so the variant is
 # named only for its hand-off views, which follow the final layout's content and start no stage.
 ifeq ($(FLOW_VARIANT),$(ECO_VARIANT))
-ifneq ($(or $(filter-out views,$(MAKECMDGOALS)),$(if $(MAKECMDGOALS),,default)),)
+ifneq ($(or $(filter-out views shift-hold shift-hold-tests,$(MAKECMDGOALS)),$(if $(MAKECMDGOALS),,default)),)
 $(error FLOW_VARIANT=$(ECO_VARIANT) is the low-credit revision, whose layout comes from make eco-final and whose views from make eco-views)
 endif
 else
@@ -125,7 +125,12 @@ eco-scan-shift: $(ECO_RESULTS)/6_final.odb
 eco-check-final: $(ECO_RESULTS)/6_final.odb
 	$(ECO_ORFS) run RUN_SCRIPT=scripts/check_final.tcl RUN_LOG_NAME_STEM=6_check_final
 
-# the ECO layout's hand-off views, made by the base's rules on its final database
+# the ECO layout's hand-off views, made by the base's rules on its final database, and their
+# flat shift-mode hold check
 eco-views: $(ECO_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory views FLOW_VARIANT=$(ECO_VARIANT)
+
+.PHONY: eco-shift-hold
+eco-shift-hold: $(ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory shift-hold shift-hold-tests FLOW_VARIANT=$(ECO_VARIANT)
 endif

@@ -147,6 +147,48 @@ $(VIEWS)/pru_%.sdc: $(VIEWS)/pru_ss.spef flow/scripts/views.tcl flow/pru.sdc
 	PRU_MODE=$* $(ORFS) run RUN_SCRIPT=flow/scripts/views.tcl RUN_LOG_NAME_STEM=7_views_$* \
 		VIEW=sdc VIEW_CORNER=ss && $(call written,$@)
 
+# Flat shift-mode hold check of the views: the final netlist, each corner's SPEF and the
+# delivered shift constraints in OpenSTA, one corner a session. Every scan data pin must be
+# timed for hold, those behind a clock gate too, and none may miss.
+SHIFT_HOLD_LOGS = $(VIEWS)/shift_hold
+shift_hold_run = $(ORFS) run RUN_SCRIPT=flow/scripts/shift_hold.tcl RUN_LOG_NAME_STEM=7_shift_hold_$(1) \
+	VIEW_CORNER=$(1) SHIFT_NETLIST=$(abspath $(VIEWS)/pru.v) SHIFT_SPEF=$(abspath $(VIEWS)/pru_$(1).spef) \
+	SHIFT_SDC=$(abspath $(2))
+
+.PHONY: shift-hold shift-hold-tests
+shift-hold: $(VIEW_FILES) flow/scripts/shift_hold.tcl
+	@mkdir -p $(SHIFT_HOLD_LOGS)
+	@status=0; \
+	for corner in ss tt ff; do \
+	  if $(call shift_hold_run,$$corner,$(VIEWS)/pru_shift.sdc) > $(SHIFT_HOLD_LOGS)/$$corner.log 2>&1; \
+	  then result=pass; else result=FAIL; status=1; fi; \
+	  grep '^shift hold' $(SHIFT_HOLD_LOGS)/$$corner.log || echo "shift hold ($$corner): no result"; \
+	  echo "shift-hold: $$corner $$result"; \
+	done; \
+	exit $$status
+
+# The check on two damaged copies of the shift constraints, each of which it must fail:
+# test_mode held at 1 again, which leaves the registers behind clock gates untimed, and a
+# hold uncertainty of 2 ns, which every scan link misses.
+shift-hold-tests: $(VIEW_FILES) flow/scripts/shift_hold.tcl
+	@mkdir -p $(SHIFT_HOLD_LOGS)
+	@{ cat $(VIEWS)/pru_shift.sdc; echo 'set_case_analysis 1 [get_ports test_mode]'; } \
+	  > $(SHIFT_HOLD_LOGS)/held.sdc
+	@{ cat $(VIEWS)/pru_shift.sdc; echo 'set_clock_uncertainty -hold 2000 [all_clocks]'; } \
+	  > $(SHIFT_HOLD_LOGS)/uncertain.sdc
+	@status=0; \
+	for damage in held:'are not timed for hold' uncertain:'miss hold'; do \
+	  name=$${damage%%:*}; expected=$${damage#*:}; \
+	  if $(call shift_hold_run,ff,$(SHIFT_HOLD_LOGS)/$$name.sdc) > $(SHIFT_HOLD_LOGS)/$$name.log 2>&1; then \
+	    echo "shift-hold-tests: $$name: the check passed"; status=1; \
+	  elif grep -q "FAIL: .*$$expected" $(SHIFT_HOLD_LOGS)/$$name.log; then \
+	    grep '^shift hold' $(SHIFT_HOLD_LOGS)/$$name.log; echo "shift-hold-tests: $$name: failed as expected"; \
+	  else \
+	    echo "shift-hold-tests: $$name: failed without the expected finding ($$expected)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # scripts that the tree stage sources
 $(FLOW_RESULTS)/4_cts.inputs: flow/scripts/icg_clone.tcl
 $(FLOW_RESULTS)/4_cts.inputs: flow/scripts/clock_balance.tcl flow/scripts/scan_reorder.tcl

@@ -55,3 +55,4 @@ eco-1,6e7987d + eco patch,16,ECO detailed route with the router's grid one gcell
 eco-1,6e7987d + eco patch,16,whole sign-off run of the routed ECO layout (commit 6f9f5c1): SIGNOFF FAIL (28 passed; slack failed),-3.7,-5.4,3.2,0,0,93771,37192,52.8,eco-1.rst
 eco-1 threshold fix,6e7987d + eco patch,16,threshold fix on sign-off's extraction (6 swaps; --only parasitics slack corners electrical equiv frozen pass),9.8,0.0,3.2,0,0,93771,37192,52.8,eco-1.rst
 eco-1 threshold fix,6e7987d + eco patch,16,whole sign-off run of the final ECO layout (commit 59a9c5b): SIGNOFF PASS (29 passed),9.8,0.0,3.2,0,0,93771,37192,52.8,eco-1.rst
+shift-hold trial,dc9e4a9,16,flat shift hold check on 3_place.odb with ideal clocks and no SPEF: every scan data pin timed with test_mode free (14066 behind gates); 14457 untimed with test_mode at 1,,,1.41,,,,,,shift-hold-trial.rst

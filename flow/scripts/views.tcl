@@ -49,6 +49,18 @@ if {[worst_slack -max] > 1e30} {
   error "no path is constrained"
 }
 
+# An ICG whose test enable is held at 1 by case analysis passes no clock edge in OpenSTA, so
+# the shift constraints as sign-off reads them leave every register behind a clock gate
+# untimed in a flat run. The delivered shift file therefore leaves test_mode free, with the
+# bounded input delay of the scan inputs against the same reference register, and a flat run
+# with it times every scan link (make shift-hold). Sign-off's own reading is not changed.
+if {$view eq "sdc" && $::env(PRU_MODE) eq "shift"} {
+  set reference [at_mean_arrival clk]
+  unset_case_analysis [get_ports test_mode]
+  set_input_delay {*}$reference -max 4000 [get_ports test_mode]
+  set_input_delay {*}$reference -min 0 [get_ports test_mode]
+}
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

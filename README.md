@@ -21,8 +21,17 @@ doc/images/placed.png and its global-route congestion map in
 doc/images/congestion.png, and doc/images/routed.png is full-6's routed layout
 with every wire, drawn by `make final` (flow/scripts/final.tcl).
 
-The base revision is **signed off**: the whole sign-off run of its final
-layout (commit c8dda6d, RTL 6e7987d, runs/lastfix-9.rst) ended **SIGNOFF
+**The RTL of this commit has no layout yet.** Since both sign-offs below, the
+ingress data queue counts as full when the next slot in turn is busy (commit
+dc9e4a9; interface, Sender status), so that a ready held at 0 for want of a slot
+always comes with sender status 2. Both revisions are to be laid out again from
+this RTL by a new run from synthesis (`make signoff`) and signed again; until
+then the verdicts and figures below are those of the RTL before the change
+(RTL 6e7987d, and the low-credit patches on it), and the flows, scripts and
+patches that made those layouts are the ones in the tree.
+
+The base revision was **signed off** at the RTL before that change: the whole
+sign-off run of its final layout (commit c8dda6d, RTL 6e7987d, runs/lastfix-9.rst) ended **SIGNOFF
 PASS** after 3 h 40 min, with 28 checks passing and frozen, antenna, rebuilt,
 levels, faults and record not applicable. Setup at SS reads +9.6 ps and hold
 +3.7 ps (FF), port registers stand within 48.3 ps of the mean clock (limit 50),
@@ -33,8 +42,8 @@ listed below. The layout was built stage by stage by make from committed
 files over several sessions; one `make signoff` from a clean checkout has not
 been run in one go (open items).
 
-The low-credit revision is **signed off**: the whole sign-off run of its
-final layout (the threshold fix on the routed ECO layout, commit 59a9c5b,
+The low-credit revision was **signed off** at the same RTL: the whole
+sign-off run of its final layout (the threshold fix on the routed ECO layout, commit 59a9c5b,
 runs/eco-1.rst) ended **SIGNOFF PASS** after 1 h 50 min, with 29 checks passing.
 Its ECO on the signed base layout adds 125 cells, moves none and takes 6
 spares (`eco_instances` 125 against the limit of 150), its detailed route is
@@ -66,8 +75,12 @@ descriptor's address, entry, data and lane in a register of its own
 (`head_body`, commit 6e7987d), so the worst setup path of full-5 (-51.7 ps at
 SS, from `q_head` through the descriptor select and the W data select to
 `w_data`) ends at a flop. The function is unchanged, and the bench, coverage,
-mutants and equivalence are run again on it. Changes to the function go
-through the ECO flow (eco/).
+mutants and equivalence are run again on it. The low-credit revision's changes
+to the function go through the ECO flow (eco/). The data queue's full
+condition (`queue_full = busy[alloc_ptr]` in pru_ingress, commit dc9e4a9) is a
+change to the function of both revisions, made in rtl/ with the bench failure
+that it mends as its reason; it enters the layouts by a new run from
+synthesis, which the low-credit patches follow.
 
 ## Targets and results
 
@@ -166,7 +179,8 @@ a SIGNOFF PASS from `signoff` counts as signed off.
 | `make place` | synthesis through scan stitching, with the placed design's checks |
 | `make final` | clock tree, global and detailed routing, fill, the routed layout as a database of its own (routed/), sign-off's extraction of it (`signoff --only parasitics`), the post-route repair on that extraction (`5_4_repair`: the extraction read before the constraints and every changed net estimated from its placement, rebuffer chains and the buffers below a setup miss's chain removed inside the incremental global route and that net buffered again for timing, slew, setup, hold in function and shift, slew again, setup and hold once more, legalized, routed globally again, and stopped if any net has neither a wire nor guides), its detailed route in a process of its own (`5_5_reroute`), the repaired layout as a database of its own (repaired/) and sign-off's extraction of it, the last-violation fix on that extraction (`5_6_lastfix`: each cell on the paths under a 20 ps setup margin tried in every drive and threshold of its family with every net keeping its extracted parasitics, no cell added or removed, clock-net cells left alone, and the extraction read again to show the slack unchanged), its detailed route (`5_7_lastroute`), and the final database, netlist and GDS. Each detailed route needs about 40 GB, so nothing else heavy may run beside it |
 | `make views` | the hand-off views of the variant's final layout in its results folder, under views/: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of each mode. The layout is taken as it stands, and `make final views` rebuilds it first |
-| `make signoff` | everything from a clean checkout to GDS for both revisions (the base's `make final`, then the low-credit revision's `make eco-synth eco-final`, each detailed route alone on the machine), then the two whole sign-off runs (`signoff/pru.toml` and `signoff/pru_eco.toml`, 6 cores each) side by side with the project's checks (floorplan, utilization and SLVT share and scan shift of both layouts, four-state, proofs). Each part logs to build/signoff-logs/, and the target fails if any part fails or leaves no result |
+| `make shift-hold`, `make shift-hold-tests` | the flat shift-mode hold check of the views in OpenSTA at SS, TT and FF (netlist, SPEF and the delivered shift constraints, with no layout database): every scan data pin timed for hold, those behind clock gates too, and none missing; and the check on two damaged copies of the shift constraints, which it must fail. `make eco-shift-hold` runs both on the low-credit revision's views |
+| `make signoff` | everything from a clean checkout to GDS for both revisions (the base's `make final`, then the low-credit revision's `make eco-synth eco-final`, each detailed route alone on the machine), then the two whole sign-off runs (`signoff/pru.toml` and `signoff/pru_eco.toml`, 6 cores each) side by side with the project's checks (floorplan, utilization and SLVT share, scan shift, and the views with their flat shift-mode hold check of both layouts, four-state, proofs). Each part logs to build/signoff-logs/, and the target fails if any part fails or leaves no result |
 | `make eco-src`, `make eco-bench` | the low-credit revision's RTL and testbench, made by applying the patches in eco/ to a copy in build/eco/src, and its bench (`signoff run signoff/pru_eco.toml --only lock,design,bench`) |
 | `make eco-synth`, `make eco-place`, `make eco-final` | the low-credit revision in the flow variant `eco`: synthesis of the patched copy, the ECO on the base's final database with its incremental global route, then detailed route and fill, the routed layout as a database of its own (eco/routed/), sign-off's extraction of it, the threshold fix on that extraction (`make eco-vtfix`, `5_3_eco_vtfix`) and the final database, netlist and GDS (doc/spec.rst, Layout ECO); `make eco-scan-shift` shifts through every chain of its netlist, `make eco-check-final` checks its utilization and SLVT share, and `make eco-views` writes its hand-off views as `make views` does for the base |
 | `make picture` | the layout picture above, doc/images/layout.png, from the final database (`DOC_FROM=folder` for another run's results) |
@@ -194,6 +208,10 @@ over the 20 minutes aimed at, bound by timing-driven global placement (about
 
 ## Open items
 
+- Neither revision is laid out from the RTL of commit dc9e4a9, so neither is
+  signed at it (above). The flat shift-mode hold check (`make shift-hold`) has
+  run on a placed database only (runs/shift-hold-trial.rst), not on the views
+  of a final layout.
 - Release 1.0 is not made. `signoff run --release` needs nothing open, and
   `pending_reread` stands in signoff/pending (below); `--release` was
   therefore not run on either revision, and neither revision is released.
