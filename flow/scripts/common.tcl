@@ -6,11 +6,10 @@ proc read_libraries {} {
 }
 
 # A constraint that names nothing is an error here, not the warning that OpenSTA prints.
+# The constraints are read through OpenROAD's tee, which passes an error in them on and so
+# stops the stage; sta::with_output_to_variable would catch it and return it as its result.
 proc read_constraints {} {
-  sta::with_output_to_variable messages {
-    read_sdc $::env(SDC_FILE)
-  }
-  puts -nonewline $messages
+  tee -variable messages [list read_sdc $::env(SDC_FILE)]
   set missing [regexp -all -inline {\[WARNING STA-03\d\d\][^\n]*not found[^\n]*} $messages]
   if {[llength $missing]} {
     error "[llength $missing] constraints match nothing: [join $missing {; }]"

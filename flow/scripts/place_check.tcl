@@ -15,14 +15,15 @@ if {$mode eq "shift"} {
 }
 
 # every endpoint constrained, no loop, every register clocked
-sta::with_output_to_variable setup_report {
+# tee passes an error of the command on, so a check that cannot run stops the script
+tee -quiet -variable setup_report {
   check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 }
 puts -nonewline $setup_report
 if {[string trim $setup_report] ne ""} {
   lappend failures "check_setup reports problems in mode $mode"
 }
-sta::with_output_to_variable unconstrained {
+tee -quiet -variable unconstrained {
   report_checks -unconstrained -path_delay max -format end -group_path_count 20
 }
 if {[regexp {\(unconstrained\)|unconstrained} $unconstrained]} {

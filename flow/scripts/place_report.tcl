@@ -7,7 +7,7 @@ report_design_area
 
 # timing at placement, from estimated wires
 proc report_timing_to {file} {
-  sta::with_output_to_variable text {
+  tee -quiet -variable text {
     report_tns
     report_wns
     report_worst_slack -max

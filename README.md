@@ -230,12 +230,12 @@ over the 20 minutes aimed at, bound by timing-driven global placement (about
   low-credit revision's 1 h 50 min; `make signoff`
   runs the two revisions' runs side by side, so the estimate from a clean
   checkout is about 14 h 20 min, against a session of 8 h.
-- The flow's `read_constraints` reads the SDC inside
-  `sta::with_output_to_variable`, which catches an error and returns it as
-  its result, so an error in the SDC would not stop a stage; the early check
-  and sign-off read the SDC on their own. The fix changes every stage's
-  inputs from the floorplan, so it waits for the next pass from the
-  floorplan.
+- The signed layouts were built while the flow's `read_constraints` read the
+  SDC inside `sta::with_output_to_variable`, which catches an error and
+  returns it as its result, so an error in the SDC would not have stopped a
+  stage (the early check and sign-off read the SDC on their own). It now
+  reads it through `tee`, which stops the stage (commit of this change), and
+  the new layouts are built with it.
 - The scan and four-state simulations need Icarus Verilog 13. CI checks for
   it.
 - Bench mutants that survive: the reset value of a context-queue flag
