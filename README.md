@@ -234,7 +234,7 @@ over the 20 minutes aimed at, bound by timing-driven global placement (about
   SDC inside `sta::with_output_to_variable`, which catches an error and
   returns it as its result, so an error in the SDC would not have stopped a
   stage (the early check and sign-off read the SDC on their own). It now
-  reads it through `tee`, which stops the stage (commit of this change), and
+  reads it through `tee`, which stops the stage (commit d5b42ba), and
   the new layouts are built with it.
 - The scan and four-state simulations need Icarus Verilog 13. CI checks for
   it.
