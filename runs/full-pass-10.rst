@@ -40,9 +40,21 @@ post-route repair (5_4_repair)       on sign-off's extraction of the routed
                                     moved or reconnected, 38 removed, 1,118
                                     nets to route again, none without wire or
                                     guides
-reroute (5_5_reroute)               running at the time of this record
+reroute (5_5_reroute)               stopped: 160 violations after its first
+                                    iteration (16 min 24 s), then at the start
+                                    of the second "[ERROR DRT-1231] Pin
+                                    u_fetch.g_fill\[0\].value\[134\]$_DFF_P_/SE
+                                    does not have access point"; peak 40.4 GB
 ==================================  ===========================================
 
-Both starts ran in the session that found the build folder empty, and that session ended
-before the remaining stages (post-route repair and its route, last-violation fix and its
-route, final database) and the whole sign-off run. The layout is not signed.
+The reroute's failure has the cause of the first ECO route's (runs/eco-1.rst). The cell is
+an SDFHx1 at x 64.746 to 66.096 um, flipped in y, and its SE pin has M1 shapes at about
+64.96 to 65.06 um. Gcell line 114 of the global router's grid (x = 64.980 um) runs through
+that pin, and line 114 is 2 mod 7: the start of a window in the router's second iteration,
+where the error came. The ECO route's stage moves the router's grid for its own known line
+only. The reroute needs the same remedy, found for every line that starts a window of the
+rip-up iterations, before it is run again from 5_4_repair.odb, which is unchanged.
+
+Both starts ran in the session that found the build folder empty. That session ended
+without the reroute, the last-violation fix and its route, the final database and the
+whole sign-off run, so the layout is not signed.

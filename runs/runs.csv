@@ -56,3 +56,4 @@ eco-1,6e7987d + eco patch,16,whole sign-off run of the routed ECO layout (commit
 eco-1 threshold fix,6e7987d + eco patch,16,threshold fix on sign-off's extraction (6 swaps; --only parasitics slack corners electrical equiv frozen pass),9.8,0.0,3.2,0,0,93771,37192,52.8,eco-1.rst
 eco-1 threshold fix,6e7987d + eco patch,16,whole sign-off run of the final ECO layout (commit 59a9c5b): SIGNOFF PASS (29 passed),9.8,0.0,3.2,0,0,93771,37192,52.8,eco-1.rst
 shift-hold trial,dc9e4a9,16,flat shift hold check on 3_place.odb with ideal clocks and no SPEF: every scan data pin timed with test_mode free (14066 behind gates); 14457 untimed with test_mode at 1,,,1.41,,,,,,shift-hold-trial.rst
+full-10,dc9e4a9,16,post-route repair on sign-off extraction (+6.10 ps setup; +8.07 ps hold); reroute stopped with DRT-1231 at its 2nd iteration (window line through a pin),6.1,,8.07,0,160,,36968,53,full-pass-10.rst

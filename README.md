@@ -209,9 +209,15 @@ over the 20 minutes aimed at, bound by timing-driven global placement (about
 ## Open items
 
 - Neither revision is laid out from the RTL of commit dc9e4a9, so neither is
-  signed at it (above). The flat shift-mode hold check (`make shift-hold`) has
-  run on a placed database only (runs/shift-hold-trial.rst), not on the views
-  of a final layout.
+  signed at it (above). The base's new run, full-10 (runs/full-pass-10.rst),
+  routed clean and its post-route repair read +6.10 ps setup and +8.07 ps hold
+  on sign-off's extraction. Its reroute then stopped with DRT-1231: a line of
+  the router's window grid (x = 64.980 um) runs through a flop's SE pin. The
+  reroute stage needs the remedy of the ECO route, moving the router's grid
+  off every pin that a rip-up window line crosses, before it is run again.
+  The flat shift-mode hold check (`make shift-hold`) has run on a placed
+  database only (runs/shift-hold-trial.rst), not on the views of a final
+  layout.
 - Release 1.0 is not made. `signoff run --release` needs nothing open, and
   `pending_reread` stands in signoff/pending (below); `--release` was
   therefore not run on either revision, and neither revision is released.
