@@ -48,13 +48,93 @@ reroute (5_5_reroute)               stopped: 160 violations after its first
 ==================================  ===========================================
 
 The reroute's failure has the cause of the first ECO route's (runs/eco-1.rst). The cell is
-an SDFHx1 at x 64.746 to 66.096 um, flipped in y, and its SE pin has M1 shapes at about
-64.96 to 65.06 um. Gcell line 114 of the global router's grid (x = 64.980 um) runs through
-that pin, and line 114 is 2 mod 7: the start of a window in the router's second iteration,
-where the error came. The ECO route's stage moves the router's grid for its own known line
-only. The reroute needs the same remedy, found for every line that starts a window of the
-rip-up iterations, before it is run again from 5_4_repair.odb, which is unchanged.
+an SDFHx1 at x 64.746 to 66.096 um, flipped in y. Its SE pin is an M2 bar from 64.957 to
+65.975 um with M1 shapes at both ends (the west one from 64.962 to 64.980 um), and the one
+access point that the router chose for it is at the east end (x = 65.961 um). Gcell line 114
+of the global router's grid (x = 64.980 um) runs along the west end of that pin, and line
+114 is 2 mod 7: the start of a window in the router's second iteration, where the error
+came. The router stops so when a window takes in a pin through the net's wires while none of
+the pin's access points lies inside the window.
 
-Both starts ran in the session that found the build folder empty. That session ended
-without the reroute, the last-violation fix and its route, the final database and the
-whole sign-off run, so the layout is not signed.
+Such a line is not found in advance. The SE bar of every SDFHx1 is about 1 um long, so that
+in 5_4_repair.odb gcell lines cross 19,815 of the 19,822 SE pins, between 4,922 and 5,563
+of them for each residue mod 7, and only the wires that the earlier iterations leave decide
+which window fails. The remedy is therefore the ECO
+route's for the lines where routes of this block have stopped, now in one script that the
+three routes after a repair share (flow/scripts/router_grid.tcl, commit b1662c0): the
+router's grid moves west by the fewest whole gcells that leave each such line off the window
+starts of the first three iterations, and is put back before the database is written. For
+lines 231 and 114 that is one gcell::
+
+    router grid: x from -570 (1 gcells west), line 131670 is line 232 (1 mod 7)
+    router grid: x from -570 (1 gcells west), line 64980 is line 115 (3 mod 7)
+
+A trial of the script on 5_4_repair.odb without routing moved the grid, put it back equal to
+the global router's, and stopped on a coordinate that is not a grid line.
+
+Second start, from the saved 5_4_repair.odb
+-------------------------------------------
+
+``make FLOW_VARIANT=base final`` at commit b1662c0 ran from the reroute on, with the same
+thread counts, in the next session (the build folder was kept).
+
+==================================  ===========================================
+Stage                               Figure
+==================================  ===========================================
+reroute (5_5_reroute)               clean: 3,824, 131, 62, 0 violations;
+                                    32 min 48 s at 10 threads, peak 41.1 GB;
+                                    1,163,107 vias; antenna 0
+repaired layout (repaired/)         final database and GDS, and sign-off's
+                                    extraction of it (``--only parasitics
+                                    -j 4``, 11 min)
+last-violation fix (5_6_lastfix)    on that extraction: setup +5.36 ps and
+                                    hold +1.61 ps before, 29 endpoints under
+                                    the 20 ps margin (126.02 ps short in
+                                    all); 27 cells resized in their families
+                                    (none added or removed), setup +20.37 ps
+                                    after and on the extraction read again,
+                                    hold +1.61 ps unchanged; 75 nets to route
+                                    again; 8 min
+last route (5_7_lastroute)          clean: 1,902, 63, 41, 0 violations;
+                                    29 min 15 s at 10 threads, peak 41.1 GB;
+                                    1,162,969 vias; antenna 0
+final (6_final)                     database, netlist and GDS at 22:06, 1 h
+                                    26 min after the start
+==================================  ===========================================
+
+Project checks on the final layout, ``make -k FLOW_VARIANT=base check-final scan-shift
+shift-hold shift-hold-tests THREADS=2`` (beside the low-credit revision's ECO stages)::
+
+    core 70392.8 um2: cells 15775.2 um2 (92989), taps 318.7 um2 (10930), macros 20971.4 um2, 995194 fillers and decaps left out
+    pass: utilization 52.7%, target 52% within 1 point
+    pass: SLVT share 0.0% (0 of 92989 cells), limit 35%
+    all final layout checks passed
+    chain 16  pclk     79 flops  inverted  PASS
+    SCAN SHIFT PASS: 17 chains, 19822 flops, 2470 cycles
+
+The views (``make views``, written by the shift-hold targets) and the flat shift-mode hold
+check of them in OpenSTA, with the netlist, each corner's SPEF and the delivered
+``pru_shift.sdc``::
+
+    shift hold (ss): scan data pins behind a clock gate 14066, timed 14066
+    shift hold (ss): scan data pins of ungated registers 5756, timed 5756
+    shift hold (ss): worst hold slack on a scan data pin 18.51 ps at g_bank[1].u_bank.u_ctx_update.g_queue[2].data[48]$_DFF_P_/SI
+    shift hold (ss): PASS
+    shift hold (tt): worst hold slack on a scan data pin 14.16 ps at g_bank[1].u_bank.u_ctx_update.g_queue[2].data[48]$_DFF_P_/SI
+    shift hold (tt): PASS
+    shift hold (ff): worst hold slack on a scan data pin 7.74 ps at g_bank[0].u_bank.u_ctx_update.s5_context[120]$_DFF_P_/SI
+    shift hold (ff): scan data pins missing hold 0
+    shift hold (ff): PASS
+
+Every one of the 19,822 scan data pins is timed for hold at each corner, the 14,066 behind
+clock gates too. On the two damaged copies of the constraints (``make shift-hold-tests``)
+the check fails as it must: with ``test_mode`` held at 1 again, 14,171 pins are untimed
+(14,066 behind gates and 105 ungated); with a hold uncertainty of 2 ns, all 19,822 miss
+(worst -1,984.26 ps).
+
+Status
+------
+
+full-10 is not signed. Its RTL was changed after it (the APB side's view of the core reset
+is no longer cleared by the APB reset), so the base is laid out again from synthesis
+(runs/full-pass-11.rst) with the same flow, and both revisions are signed on that layout.
