@@ -871,7 +871,9 @@ so their unit bytes in memory are stale. ``rst_n`` is also the reset of the
 AXI slave side, and the slave must not present a response to a transaction
 issued before the reset.
 
-The APB side sees the core reset through its own synchronizer. An access in
+The APB side sees the core reset through its own synchronizer, which the APB
+reset does not clear, so that this view is right from the first ``pclk`` cycle
+after an APB reset, whether the core is in reset then or not. An access in
 progress when ``rst_n`` falls ends within 4 ``pclk`` cycles, with
 ``apb_pslverr`` 1 and ``apb_prdata`` 0 unless its acknowledge had already
 reached the APB side, in which case it ends normally. An access made while the
@@ -909,7 +911,8 @@ Both resets
 ~~~~~~~~~~~
 
 When both are asserted, each domain resets as above. They may be released in
-either order.
+either order, and in either order an access that ends with ``apb_pslverr`` 1
+has had no effect.
 
 
 Test

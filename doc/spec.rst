@@ -638,8 +638,13 @@ Each reset is asserted asynchronously and released through a reset
 synchronizer (``pru_reset_sync``, two flops with asynchronous clear):
 ``u_core_rst_sync`` releases ``rst_n`` on ``clk``, ``u_apb_rst_sync`` releases
 ``presetn`` on ``pclk``, and ``u_core_rst_pclk_sync`` gives the APB side its
-view of the core reset. Every other flop has a synchronous reset or none, so
-that all of them except the synchronizers can be scan flops. Every ready and
+view of the core reset. Because that view is asserted asynchronously, the APB
+slave's state machine reads it through two more flops (``core_down``), which
+the APB reset does not clear: both clocks run while either reset is asserted,
+so they follow the core reset through any APB reset, and the view is right from
+the first ``pclk`` cycle after it, whether the core is in reset then or not.
+Every other flop has a synchronous reset or none, so that all flops without an
+asynchronous clear can be scan flops. Every ready and
 valid output is gated by its domain's asynchronously asserted reset, so no port
 takes or offers a transfer from the moment reset is asserted. The behaviour of
 each reset alone, the minimum lengths and the first cycle after each reset are
@@ -979,8 +984,8 @@ Size
 ~~~~
 
 With ``MISS_ENTRIES`` at 16, the smallest value that the Chejura-PRU
-requirements allow, synthesis gives 82,318 standard cells and 19,828 flops
-(full-6; 79,699 and 19,647 in full-5, before the egress head register). The
+requirements allow, synthesis gives 82,753 standard cells and 19,828 flops
+(full-10, the table below). The
 estimate of about 50,000 cells in the requirements is replaced by a planned
 size of about 82,000 cells after synthesis and about 92,000 in the final
 layout. Both are within the locked plan of 100,000. Trial synthesis of an

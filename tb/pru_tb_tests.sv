@@ -1314,6 +1314,92 @@
     traffic_stop = 1;
     wait_quiet(20000);
     settle_and_check();
+    reset_release_sweep();
+  endtask
+
+  // Both resets asserted together, presetn released at a random pclk phase and rst_n
+  // released 0 to 50 ns later in 0.5 ns steps. A write of NEAR_FULL whose setup cycle is
+  // the first pclk cycle after presetn rises must either end with pslverr 1 and leave
+  // NEAR_FULL at its reset value 8, or end normally and set it (Interface, Resets).
+  // distance from t to the nearest edge of clk or pclk, so that a reset edge never shares a
+  // time step with a clock edge
+  function automatic real edge_distance(real t);
+    real half;
+    real a;
+    real b;
+    half = period_ns / 2.0;
+    a = t - half * $floor(t / half);
+    b = (t - 3.37) - 5.0 * $floor((t - 3.37) / 5.0);
+    a = a < half - a ? a : half - a;
+    b = b < 5.0 - b ? b : 5.0 - b;
+    return a < b ? a : b;
+  endfunction
+
+  task automatic reset_release_sweep();
+    logic [31:0] value;
+    bit error;
+    bit completed;
+    bit read_error;
+    bit read_completed;
+    real delay;
+    real shortest;
+    real longest;
+    int refused;
+    int served;
+    refused = 0;
+    served = 0;
+    shortest = 1.0e9;
+    longest = 0.0;
+    for (int step = 0; step <= 100; step++) begin
+      delay = 0.5 * step;
+      wait (apb_issued == apb_finished);
+      @(posedge pclk);
+      #(0.05 + 0.01 * random_range(0, 980));
+      while (edge_distance($realtime) < 0.02)
+        #0.03;
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      #(reset_length());
+      #(0.05 + 0.01 * random_range(0, 980));
+      while (edge_distance($realtime) < 0.02)
+        #0.03;
+      presetn = 1'b1;
+      while (edge_distance($realtime + delay) < 0.02)
+        delay = delay + 0.03;
+      fork
+        begin
+          #(delay);
+          rst_n = 1'b1;
+        end
+        begin
+          // E1, then the setup cycle from it (the master drives at the falling edge)
+          @(posedge pclk);
+          apb_access(1, REG_NEAR_FULL, 32'd36, value, error, completed);
+        end
+      join
+      repeat (6)
+        @(posedge pclk);
+      apb_access(0, REG_NEAR_FULL, 32'd0, value, read_error, read_completed);
+      if (!completed)
+        fail($sformatf("reset release sweep, rst_n %0.1f ns after presetn: the NEAR_FULL write got no pready", delay));
+      else if (!read_completed || read_error)
+        fail($sformatf("reset release sweep, rst_n %0.1f ns after presetn: the NEAR_FULL read gave pslverr %0d",
+                       delay, read_error));
+      else if (error && value !== 32'd8)
+        fail($sformatf("reset release sweep, rst_n %0.1f ns after presetn: a NEAR_FULL write refused with pslverr 1 took effect (reads %0d)",
+                       delay, value));
+      else if (!error && value !== 32'd36)
+        fail($sformatf("reset release sweep, rst_n %0.1f ns after presetn: a NEAR_FULL write that ended normally left it at %0d",
+                       delay, value));
+      if (completed && error)
+        refused++;
+      else if (completed)
+        served++;
+      shortest = delay < shortest ? delay : shortest;
+      longest = delay > longest ? delay : longest;
+    end
+    $display("reset release sweep: rst_n %0.2f to %0.2f ns after presetn, %0d writes refused, %0d served", shortest, longest,
+             refused, served);
   endtask
 
   // random mix of everything
