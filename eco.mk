@@ -42,7 +42,13 @@ eco-synth: $(ECO_RESULTS)/1_synth.odb
 $(LOW_CREDIT)/design.json: $(RTL) $(LOW_CREDIT_PATCHES) $(wildcard tb/* models/*)
 	$(MAKE) --no-print-directory eco-src
 
-$(ECO_RESULTS)/1_synth.inputs: $(LOW_CREDIT)/design.json flow/config.mk flow/pru.sdc content
+# The patched copy of each of the base's files is hashed too, so that a change to the RTL or
+# to a patch redoes this synthesis even where the file list stays the same.
+ECO_SOURCES = $(addprefix $(LOW_CREDIT)/src/,$(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+
+$(ECO_SOURCES): $(LOW_CREDIT)/design.json ;
+
+$(ECO_RESULTS)/1_synth.inputs: $(LOW_CREDIT)/design.json $(ECO_SOURCES) flow/config.mk flow/pru.sdc content
 	$(hashes)
 
 $(ECO_RESULTS)/1_synth.odb: $(ECO_RESULTS)/1_synth.inputs

@@ -57,3 +57,7 @@ eco-1 threshold fix,6e7987d + eco patch,16,threshold fix on sign-off's extractio
 eco-1 threshold fix,6e7987d + eco patch,16,whole sign-off run of the final ECO layout (commit 59a9c5b): SIGNOFF PASS (29 passed),9.8,0.0,3.2,0,0,93771,37192,52.8,eco-1.rst
 shift-hold trial,dc9e4a9,16,flat shift hold check on 3_place.odb with ideal clocks and no SPEF: every scan data pin timed with test_mode free (14066 behind gates); 14457 untimed with test_mode at 1,,,1.41,,,,,,shift-hold-trial.rst
 full-10,dc9e4a9,16,post-route repair on sign-off extraction (+6.10 ps setup; +8.07 ps hold); reroute stopped with DRT-1231 at its 2nd iteration (window line through a pin),6.1,,8.07,0,160,,36968,53,full-pass-10.rst
+full-10,dc9e4a9,16,reroute with the router grid moved (commit b1662c0): clean in 32 min 48 s,,,,0,0,,,,full-pass-10.rst
+full-10,dc9e4a9,16,last-violation fix on sign-off extraction of the repaired layout (27 cells resized; 29 endpoints under the 20 ps margin before),20.37,,1.61,0,,,,,full-pass-10.rst
+full-10,dc9e4a9,16,last route clean in 29 min 15 s; final layout (check-final; scan-shift and shift-hold on its views pass); not signed: the RTL changed after it,,,,0,0,92989,37065,52.7,full-pass-10.rst
+eco-2,dc9e4a9 + eco patch,16,ECO on full-10 (121 cells; commit c7d3fbd); route clean in 24 min 30 s; threshold fix 3 swaps on sign-off extraction; not signed: the RTL changed after it,16.18,,1.17,0,0,,,,eco-2.rst
