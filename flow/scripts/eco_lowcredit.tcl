@@ -170,6 +170,7 @@ set functions {
   ao32_strong {"" AO32x2_ASAP7_75t_R {A1 A2 A3 B1 B2}}
   nor2_strong {"" NOR2x2_ASAP7_75t_R {A B}}
   buffer {"" BUFx4f_ASAP7_75t_R {A}}
+  inv_strong {"" INVx3_ASAP7_75t_R {A}}
 }
 
 proc spares_left {bank kind} {
@@ -362,6 +363,8 @@ proc value {bank register want {search near}} {
   return [dict get $::values $key]
 }
 set values {}
+# new cells that stand at the driver of their input instead of among their pins
+set at_driver {}
 
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
@@ -642,7 +645,22 @@ proc low_credit_bank {bank} {
   } else {
     puts "bank $bank reset copy [$reset_done getName], driver [format %.1f [expr {double($distance) / $::dbu}]] um from the log's input stage"
   }
-  set valid [value $bank $update.s5_valid 0]
+  # The stage's valid is wanted true, and the register gives it inverted. An inverter beside the
+  # register is taken where the base has one; else a strong inverter stands at the register,
+  # where it adds no wire to the register's own net. On full-11 the base had none, and an INVx1
+  # placed halfway to the log left 411 ps of slew on its wire and 327 ps on the register's.
+  # The long wire to the log is split by a buffer, as the record's other inputs are.
+  lassign [register_output $update.s5_valid] valid_q valid_inverted
+  if {!$valid_inverted} {
+    set valid $valid_q
+  } else {
+    set valid [near_copy $valid_q]
+    if {$valid eq ""} {
+      set valid [gate $bank inv_strong s5_valid_p [list $valid_q]]
+      dict set ::at_driver eco_b${bank}_s5_valid_p 1
+    }
+  }
+  set valid [gate $bank buffer valid_far [list $valid]]
   set hit_record_far [gate $bank buffer hit_record_far [list $hit_record]]
   set valid_new [gate $bank ao32_strong record_valid [list $hit_record_far $reset_done $valid $valid_old $valid_old]]
   $valid_pin disconnect
@@ -839,6 +857,11 @@ proc register_load {inst} {
 }
 for {set round 0} {$round < 8} {incr round} {
   foreach inst $new_cells {
+    if {[dict exists $::at_driver [$inst getName]]} {
+      set input_driver [driver [[$inst findITerm A] getNet]]
+      dict set where [$inst getName] [position [$input_driver getInst]]
+      continue
+    }
     set load [register_load $inst]
     if {$load ne ""} {
       dict set where [$inst getName] [$load getLocation]
