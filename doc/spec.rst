@@ -984,8 +984,8 @@ Size
 ~~~~
 
 With ``MISS_ENTRIES`` at 16, the smallest value that the Chejura-PRU
-requirements allow, synthesis gives 82,753 standard cells and 19,828 flops
-(full-10, the table below). The
+requirements allow, synthesis gives 82,337 standard cells and 19,828 flops
+(full-11, the table below). The
 estimate of about 50,000 cells in the requirements is replaced by a planned
 size of about 82,000 cells after synthesis and about 92,000 in the final
 layout. Both are within the locked plan of 100,000. Trial synthesis of an

@@ -1,0 +1,54 @@
+Low-credit ECO on full-11's final layout (eco-3)
+================================================
+
+The low-credit revision laid out as the ECO of the specification's section Layout ECO on the
+base's final layout of the RTL of commit 67833b9 (full-11, runs/full-pass-11.rst). The
+patched copy was synthesized again first (``make eco-synth``, at 04:49): its stage inputs now
+hash every patched source file (commit 012e2d9), where before they held only the file list,
+which the APB change left the same.
+
+ECO stage: the stage's valid
+----------------------------
+
+The first start (``make FLOW_VARIANT=base eco-synth eco-final``, stage of commit c7d3fbd,
+08:42) stopped in the ECO stage on its own slew check::
+
+    eco: 122 cells added, 0 moved, 0 removed, 26 reconnected (8 of them spare cells), 303 nets rerouted
+    eco_instances 122 (limit 150)
+    eco_b0_record_valid/A3                320.00  450.58 -130.58 (VIOLATED)
+    eco_b0_s5_valid_p/Y                   320.00  411.46  -91.46 (VIOLATED)
+    eco_b0_s5_valid_p/A                   320.00  334.72  -14.72 (VIOLATED)
+    g_bank[0].u_bank.u_ctx_update.s5_valid$_SDFF_PN0_/QN  320.00  327.10   -7.10 (VIOLATED)
+    slew violations 9, capacitance 0, fanout 0
+    Error: eco_lowcredit.tcl, 986 the ECO leaves slew, capacitance or fanout violations
+
+Each bank's record-valid gate at the fault log's input stage (south-west corner) takes the
+bank's stage-5 valid, true, from ``s5_valid`` of the context update, which the register gives
+inverted. On full-10 the base had an inverter beside bank 0's register and the stage took its
+output; on full-11 it has none, so the stage made an INVx1, and the ECO's placement put it
+among its pins, halfway between the register (north-east, in bank 0's context update) and the
+log. Its input wire then lengthened the register's own net (327 ps) and its output drove the
+rest of the way alone (411 ps at its pin, 451 ps at the gate).
+
+The stage now takes an inverter beside the register where the base has one; else it makes an
+INVx3 that stands at the register, and a BUFx4f splits the wire to the log, as for the
+record's other inputs (commit be50168)::
+
+    bank 0 reset copy net15613, driver 2.9 um from the log's input stage
+    bank 1 reset copy net15602, driver 19.5 um from the log's input stage
+    eco: 124 cells added, 0 moved, 0 removed, 26 reconnected (8 of them spare cells), 305 nets rerouted
+    eco_instances 124 (limit 150)
+    worst slack max 102.77
+    worst slack min -67.84
+    eco worst setup through new cells: 127.72
+    eco worst hold through new cells: 38.99
+    slew violations 0, capacitance 0, fanout 0
+
+The worst hold at this estimate, -67.84 ps, is the port path of runs/eco-full9.rst, which no
+new cell passes and which the base meets on extracted parasitics. 124 cells are added against
+the limit of 150, 8 of them spare cells taken.
+
+Route
+-----
+
+``make FLOW_VARIANT=base eco-final`` started the ECO's detailed route at 09:23.

@@ -10,10 +10,10 @@ answered with a NACK and logged in a time-tagged fault log that software drains
 over APB. The block is ASAP7, one flat level with 21 SRAM macros, clocked at
 1.0 GHz at SS (0.63 V, 100 C).
 
-![layout of full-9 with its last-violation fix, north up: SRAM macros outlined and named, bank 0 along the north edge and bank 1 along the south, pending buffer pairs in the middle band, standard cells coloured by unit](doc/images/layout.png)
+![layout of full-11, north up: SRAM macros outlined and named, bank 0 along the north edge and bank 1 along the south, pending buffer pairs in the middle band, standard cells coloured by unit](doc/images/layout.png)
 
-The picture is the signed final layout (full-9 with its last-violation fix,
-commit c8dda6d) on the 218.79 x 327.25 um outline, drawn by `make picture`
+The picture is the base's final layout of the RTL of this commit (full-11,
+runs/full-pass-11.rst, not yet signed) on the 218.79 x 327.25 um outline, drawn by `make picture`
 (scripts/layout_picture.py) from the DEF of its database, without wires or
 power grid. Each pixel takes the colour of the unit with the most cell area in
 it. The placement that full-6 to full-9 share has its density in
@@ -21,14 +21,27 @@ doc/images/placed.png and its global-route congestion map in
 doc/images/congestion.png, and doc/images/routed.png is full-6's routed layout
 with every wire, drawn by `make final` (flow/scripts/final.tcl).
 
-**The RTL of this commit has no layout yet.** Since both sign-offs below, the
-ingress data queue counts as full when the next slot in turn is busy (commit
-dc9e4a9; interface, Sender status), so that a ready held at 0 for want of a slot
-always comes with sender status 2. Both revisions are to be laid out again from
-this RTL by a new run from synthesis (`make signoff`) and signed again; until
-then the verdicts and figures below are those of the RTL before the change
-(RTL 6e7987d, and the low-credit patches on it), and the flows, scripts and
-patches that made those layouts are the ones in the tree.
+**The RTL of this commit is not signed yet.** Since both sign-offs below, two
+changes to the function of both revisions were made in rtl/: the ingress data
+queue counts as full when the next slot in turn is busy (commit dc9e4a9;
+interface, Sender status), so that a ready held at 0 for want of a slot always
+comes with sender status 2, and the two flops through which the APB side reads
+the core reset are not cleared by the APB reset (commit 67833b9; interface,
+Resets), so that an APB access refused with `apb_pslverr` 1 while the resets
+are released has had no effect. The base is laid out from this RTL by a new
+run from synthesis (full-11, runs/full-pass-11.rst): every detailed route
+clean, setup +8.04 ps and hold +8.11 ps on sign-off's extraction of the
+repaired layout after the last-violation fix, `make check-final` (52.7%,
+SLVT 0%) and `make scan-shift` (17 chains, 19,824 flops) pass on the final
+layout, and the flat shift-mode hold check of its views (`make shift-hold`)
+fails at SS by 1.40 ps on one scan data pin (open items). The low-credit
+revision's ECO on it is placed (124 cells added, no slew, capacitance or
+fanout violation; runs/eco-3.rst) and its route is not finished. Neither
+revision's whole sign-off run has been made at this RTL; until then the
+verdicts and figures below are those of the RTL before both changes (RTL
+6e7987d, and the low-credit patches on it). Every ECO and repair stage in the
+tree is a stage of the new layouts, so no script is left over from the signed
+ones.
 
 The base revision was **signed off** at the RTL before that change: the whole
 sign-off run of its final layout (commit c8dda6d, RTL 6e7987d, runs/lastfix-9.rst) ended **SIGNOFF
@@ -79,8 +92,10 @@ mutants and equivalence are run again on it. The low-credit revision's changes
 to the function go through the ECO flow (eco/). The data queue's full
 condition (`queue_full = busy[alloc_ptr]` in pru_ingress, commit dc9e4a9) is a
 change to the function of both revisions, made in rtl/ with the bench failure
-that it mends as its reason; it enters the layouts by a new run from
-synthesis, which the low-credit patches follow.
+that it mends as its reason, and so is the APB side's view of the core reset
+(`core_down`, two flops in pru_apb that the APB reset does not clear, commit
+67833b9). Both enter the layouts by a new run from synthesis, which the
+low-credit patches follow.
 
 ## Targets and results
 
@@ -198,8 +213,8 @@ by side at pinned thread counts (the bench with coverage and mutants at 3
 threads, the proofs, the four-state simulation, and synthesis through placement
 at 8, then the place checks, the early check and the floorplan check together),
 logs each part to build/ci/, and fails if any part fails or leaves no result.
-The CI of the last landing (commit 846099b, a clean clone with an empty HOME)
-passed in 2,996 s. On a clean clone of commit 7b9db0e it passed in 3,409 s,
+The CI of the last landing (commit c7d3fbd, a clean clone with an empty HOME)
+passed in 1,709 s, and that of commit 98ec11c in 1,968 s. On a clean clone of commit 7b9db0e it passed in 3,409 s,
 while the same machine ran full-6's tree and global route at 8 threads and two
 other layout jobs; synthesis through placement took 2,844 s of it. The run
 before the parts were made parallel took 2,198 s on a quiet machine. CI is
@@ -208,34 +223,35 @@ over the 20 minutes aimed at, bound by timing-driven global placement (about
 
 ## Open items
 
-- Neither revision is laid out from the RTL of commit dc9e4a9, so neither is
-  signed at it (above). The base's new run, full-10 (runs/full-pass-10.rst),
-  routed clean and its post-route repair read +6.10 ps setup and +8.07 ps hold
-  on sign-off's extraction. Its reroute then stopped with DRT-1231: a line of
-  the router's window grid (x = 64.980 um) runs through a flop's SE pin. The
-  reroute stage needs the remedy of the ECO route, moving the router's grid
-  off every pin that a rip-up window line crosses, before it is run again.
-  The flat shift-mode hold check (`make shift-hold`) has run on a placed
-  database only (runs/shift-hold-trial.rst), not on the views of a final
-  layout.
+- Neither revision is signed at the RTL of this commit (above). The base's
+  layout of it, full-11 (runs/full-pass-11.rst), fails the flat shift-mode
+  hold check of its views at SS: the scan data pin of chain 9's first flop,
+  `u_egress.g_place[3].data[286]`, behind a clock gate, misses hold by 1.40 ps
+  on the path from `scan_in[9]` (+5.67 ps at TT, +4.00 ps at FF, every other
+  pin met). The post-route repair times that link with `test_mode` free and an
+  8 ps margin, but the last-violation fix and the last route after it check
+  setup and functional hold only. The whole sign-off runs of both revisions,
+  and the low-credit revision's route, threshold fix and final database on
+  full-11 (runs/eco-3.rst), are still to be made.
+- full-10 (runs/full-pass-10.rst) and its ECO eco-2 (runs/eco-2.rst), laid out
+  from the RTL of commit dc9e4a9, are not signed, since the RTL changed after
+  them.
 - Release 1.0 is not made. `signoff run --release` needs nothing open, and
   `pending_reread` stands in signoff/pending (below); `--release` was
   therefore not run on either revision, and neither revision is released.
 - `make signoff` from a clean checkout does not fit in one session here, and
-  its wall time is not measured. From the stage times of the signed layout,
-  the base flow alone takes about 8 h 10 min serially (synthesis through
-  placement 41 min, tree 27 min, global route 25 min, three detailed routes
-  of 1 h 42 min, 1 h 11 min and 1 h 17 min at 10 threads, two extractions by
-  sign-off about 40 min each, the repair 13 min, the last-violation fix
-  49 min). The low-credit revision adds its synthesis (14 min at 2
-  threads), the ECO stage (about 4 min), its detailed route (1 h 06 min),
-  two final databases (about 10 min each), sign-off's extraction of the
-  routed ECO layout (about 40 min) and the threshold fix (9 min), about
-  2 h 30 min. The base's whole sign-off run took 3 h 40 min at 8 cores, bound by
-  the routing rules check and the timing audit of `func` at SS, and the
-  low-credit revision's 1 h 50 min; `make signoff`
-  runs the two revisions' runs side by side, so the estimate from a clean
-  checkout is about 14 h 20 min, against a session of 8 h.
+  its wall time is not measured in one go. full-11's base flow ran from
+  synthesis to its final database and GDS in about 4 h 15 min (04:27 to
+  08:42: synthesis 3 min, floorplan to placement 30 min, tree 21 min, global
+  route 19 min, detailed route 59 min, the routed layout, its extraction and
+  the repair 29 min, reroute 28 min, the repaired layout, its extraction and
+  the last-violation fix 23 min, last route 28 min, final database and GDS
+  14 min). The
+  low-credit revision's ECO stage took about 4 min; eco-2 on full-10 took
+  45 min from its route to its final database. The base's whole sign-off run
+  took 3 h 40 min and the low-credit revision's 1 h 50 min (both at the
+  RTL before); `make signoff` runs them side by side, so the estimate from a
+  clean checkout is about 8 h 40 min, against a session of 8 h.
 - The signed layouts were built while the flow's `read_constraints` read the
   SDC inside `sta::with_output_to_variable`, which catches an error and
   returns it as its result, so an error in the SDC would not have stopped a
