@@ -51,4 +51,25 @@ the limit of 150, 8 of them spare cells taken.
 Route
 -----
 
-``make FLOW_VARIANT=base eco-final`` started the ECO's detailed route at 09:23.
+``make FLOW_VARIANT=base eco-final`` started the ECO's detailed route at 09:23 (router grid
+moved as for the base's later routes). It ended clean: 1,149, 52, 34, 1, 1 and 0 violations,
+0 antenna violations, 29 min 02 s, peak 40.8 GB.
+
+Threshold fix
+-------------
+
+Sign-off's extraction of the routed ECO layout (``--only parasitics -j 4``, 09:55 to 10:05)
+read -42.59 ps setup at SS and +7.35 ps hold on the stage's own check, with 200 endpoints
+under the 10 ps margin (1,947.17 ps short in all). The threshold fix (``5_3_eco_vtfix``)
+swapped 6 cells from RVT to LVT (``load_slew20783`` BUFx6f, ``load_slew20784`` BUFx10,
+``place11751`` BUFx2, ``_077988_`` OA21x2, ``_077971_`` AND5x1, ``_077968_`` XNOR2x2), with no
+pin, place or wire changed: +9.26 ps setup on the same extraction, one endpoint 0.74 ps under
+the margin, hold floor +7.35 ps. The setup shortfall before the fix (the base's final layout
+read +8.04 ps at its last-violation fix) was not traced to its paths for this record.
+
+Status
+------
+
+The final database, netlist and GDS of eco-3 were written at 10:11, 49 min after the route's
+start. Its project checks (``make eco-check-final eco-scan-shift eco-shift-hold``) and its whole
+sign-off run are not made.

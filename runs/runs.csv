@@ -67,3 +67,4 @@ full-11,67833b9,16,last-violation fix on sign-off extraction of the repaired lay
 full-11,67833b9,16,last route clean in 26 min 56 s; final layout (check-final and scan-shift pass; shift-hold fails at SS by 1.40 ps on one scan data pin); not signed,,,,0,0,93242,37118,52.7,full-pass-11.rst
 eco-3,67833b9 + eco patch,16,ECO stage on full-11 stopped by its slew check (9 violations; commit c7d3fbd),,,,,,,,,eco-3.rst
 eco-3,67833b9 + eco patch,16,ECO stage on full-11 (commit be50168): 124 cells added with 8 spares; slew capacitance fanout 0,102.77,,-67.84,,,,,,eco-3.rst
+eco-3,67833b9 + eco patch,16,ECO route clean in 29 min 02 s; threshold fix 6 swaps on sign-off extraction (-42.59 ps before; 200 endpoints under 10 ps); final database; checks not run; not signed,9.26,,7.35,0,0,,,,eco-3.rst

@@ -35,8 +35,10 @@ repaired layout after the last-violation fix, `make check-final` (52.7%,
 SLVT 0%) and `make scan-shift` (17 chains, 19,824 flops) pass on the final
 layout, and the flat shift-mode hold check of its views (`make shift-hold`)
 fails at SS by 1.40 ps on one scan data pin (open items). The low-credit
-revision's ECO on it is placed (124 cells added, no slew, capacitance or
-fanout violation; runs/eco-3.rst) and its route is not finished. Neither
+revision's ECO on it (eco-3, runs/eco-3.rst: 124 cells added, no slew,
+capacitance or fanout violation, route clean, 6 cells swapped in threshold
+for +9.26 ps setup on sign-off's extraction) has its final database; its
+project checks are not run. Neither
 revision's whole sign-off run has been made at this RTL; until then the
 verdicts and figures below are those of the RTL before both changes (RTL
 6e7987d, and the low-credit patches on it). Every ECO and repair stage in the
@@ -231,8 +233,9 @@ over the 20 minutes aimed at, bound by timing-driven global placement (about
   pin met). The post-route repair times that link with `test_mode` free and an
   8 ps margin, but the last-violation fix and the last route after it check
   setup and functional hold only. The whole sign-off runs of both revisions,
-  and the low-credit revision's route, threshold fix and final database on
-  full-11 (runs/eco-3.rst), are still to be made.
+  and the low-credit revision's project checks on eco-3 (runs/eco-3.rst),
+  are still to be made, and a mend of this miss redoes the base from the
+  stage that changes and eco-3 after it.
 - full-10 (runs/full-pass-10.rst) and its ECO eco-2 (runs/eco-2.rst), laid out
   from the RTL of commit dc9e4a9, are not signed, since the RTL changed after
   them.
