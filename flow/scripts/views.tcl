@@ -13,7 +13,45 @@ set views $::env(RESULTS_DIR)/views
 # One corner a session. With several loaded, the fast model gets the slow clock-to-output,
 # which hides hold misses at the next level.
 source $::env(PLATFORM_TCL)
+# The constraints' port budgets name a reference register, chosen by at_mean_arrival when they
+# are read, from the registers that the clock reaches. In the ASAP7 Liberty an ICG's falling
+# arc from CLK to GCLK holds only when ENA or SE is 1 ('when : "(ENA) + (!ENA * SE)"'), and
+# OpenSTA then passes no rising edge through a gate whose SE is held at 1, so in shift mode
+# every register behind a clock gate would be left out of that mean. Sign-off times those
+# registers, since it reads the arc without its condition, and so chooses the reference from
+# all of them. On full-11 at SS, sign-off's timing of the repaired layout took the core scan
+# inputs from a register behind a clock gate, clocked at 342.8 ps, and read +11.4 ps of hold
+# from scan_in[9] to the first flop of chain 9; the stock reading took them from an ungated
+# register clocked at 330.2 ps, and the delivered shift file then put that flop 1.40 ps short
+# of hold on the final layout's views. The
+# constraint views are therefore written with a run-time copy of each sequential library in
+# which that condition is removed, so that they name the registers that sign-off names. The
+# timing models keep the stock libraries.
+proc ungated_copy {lib} {
+  set in [open $lib rb]
+  set data [read $in]
+  close $in
+  if {[string match *.gz $lib]} {
+    set data [zlib gunzip $data]
+  }
+  set count [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} \
+    $data {\1} data]
+  if {$count == 0} {
+    error "no clock gate arc with the test enable's condition was found in $lib"
+  }
+  set folder $::env(OBJECTS_DIR)/views_liberty
+  file mkdir $folder
+  set copy $folder/[file rootname [file tail [regsub {\.gz$} $lib {}]]].lib
+  set out [open $copy wb]
+  puts -nonewline $out $data
+  close $out
+  puts "views: $count clock gate arcs read without the test enable's condition from [file tail $lib]"
+  return $copy
+}
 foreach lib [concat $::env([dict get $corner_libs $corner]) $::env(ADDITIONAL_LIBS)] {
+  if {$view eq "sdc" && [regexp {_SEQ_} [file tail $lib]]} {
+    set lib [ungated_copy $lib]
+  }
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
