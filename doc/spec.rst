@@ -959,6 +959,28 @@ after the route. On full-9's repaired layout the stage makes 68 swaps and reads
 +15.79 ps, and sign-off reads +9.6 ps at SS after the route of the 177 changed
 nets, so the new routes took about 6.2 ps of the margin (runs/lastfix-9.rst).
 
+The clock fix (``5_8_clockfix``) then works on the last route's layout and its
+own extraction (the extraction rules that sign-off reads, read for every corner
+before the constraints). full-11's whole sign-off run failed on three items
+that the stages before it do not look at (runs/full-pass-11.rst): 28 port
+registers up to 97 ps behind the mean clock, below three delay buffers that the
+clock balance put in series and that each also drive two other branches; 22
+register clock pins at up to 71 ps of slew at TT behind three clock gate copies;
+and 2.73% of static drop on ``VSS`` under two BUFx24 leaf buffers at the first
+sites of their rows beside an SRAM. The stage hangs a leaf buffer whose port
+registers stand over 40 ps from the mean at any corner from another clock
+buffer's net within 30 um, the one whose arrival with the leaf's own delay
+brings them nearest the mean, so that the branches that the balance built stay
+as they are; sizes up in its family, or moves to the centre of its registers, the
+driver of every clock net with a register clock pin over 55 ps at TT; and moves
+a leaf clock buffer of drive 12 or more that stands within 3 um of a row's end
+beside an SRAM 6 um into the row (trunk buffers stay, since a move of one changes
+its whole branch). Each move is kept only if setup keeps 5 ps and hold
+3 ps (or their values before the stage, if lower) on that extraction with the
+changed nets estimated. It adds and removes no cell, legalizes only the cells
+that it moves or sizes, and routes the changed nets again in a process of its
+own (``5_9_clockroute``).
+
 
 Budgets
 -------

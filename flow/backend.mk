@@ -12,7 +12,7 @@ export ROUTE_THREADS ?= 10
 # folder), sign-off extracts it, and the last-violation fix sizes the cells of the paths that
 # still miss or come within its margin (5_6_lastfix), with their nets routed again in a
 # process of its own (5_7_lastroute).
-FINAL_FROM ?= 5_7_lastroute
+FINAL_FROM ?= 5_9_clockroute
 ROUTED_VARIANT = $(FLOW_VARIANT)/routed
 ROUTED = $(FLOW_WORK)/results/asap7/pru/$(ROUTED_VARIANT)
 ORFS_ROUTED = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ROUTED_VARIANT),$(ORFS))
@@ -28,7 +28,7 @@ LASTFIX_SPEF_FAST = $(LASTFIX_PARASITICS)/parasitics/FF.spef
 VIEWS = $(FLOW_RESULTS)/views
 VIEW_FILES = $(addprefix $(VIEWS)/pru,.gds .v .lef _ss.spef _tt.spef _ff.spef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc)
 
-.PHONY: cts grt route fill routed repair reroute repaired lastfix lastroute final views
+.PHONY: cts grt route fill routed repair reroute repaired lastfix lastroute clockfix clockroute final views
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
@@ -42,6 +42,8 @@ reroute: $(FLOW_RESULTS)/5_5_reroute.odb
 repaired: $(REPAIRED)/6_final.odb
 lastfix: $(FLOW_RESULTS)/5_6_lastfix.odb
 lastroute: $(FLOW_RESULTS)/5_7_lastroute.odb
+clockfix: $(FLOW_RESULTS)/5_8_clockfix.odb
+clockroute: $(FLOW_RESULTS)/5_9_clockroute.odb
 
 $(eval $(call stage,4_cts,3_place,cts))
 $(eval $(call stage,5_1_grt,4_cts,grt))
@@ -101,6 +103,12 @@ $(FLOW_RESULTS)/5_6_lastfix.odb: $(FLOW_RESULTS)/5_6_lastfix.inputs
 		LASTFIX_SPEF_FAST=$(abspath $(LASTFIX_SPEF_FAST))
 
 $(eval $(call stage,5_7_lastroute,5_6_lastfix,lastfix_route))
+
+# The clock fix on the last route's layout (5_8_clockfix: port registers far from the mean
+# clock, clock-pin slew at TT, leaf buffers at the ends of rows beside an SRAM), on its own
+# extraction, and its detailed route in a process of its own (5_9_clockroute).
+$(eval $(call stage,5_8_clockfix,5_7_lastroute,clockfix))
+$(eval $(call stage,5_9_clockroute,5_8_clockfix,clockfix_route))
 
 # The GUI draws the pictures off screen.
 $(FLOW_RESULTS)/6_final.inputs: $(FLOW_RESULTS)/$(FINAL_FROM).odb flow/scripts/final.tcl content

@@ -67,9 +67,40 @@ pin, place or wire changed: +9.26 ps setup on the same extraction, one endpoint 
 the margin, hold floor +7.35 ps. The setup shortfall before the fix (the base's final layout
 read +8.04 ps at its last-violation fix) was not traced to its paths for this record.
 
+Project checks (commit fd30a29)
+-------------------------------
+
+``make -k FLOW_VARIANT=base eco-check-final eco-scan-shift THREADS=2`` and ``make -k
+FLOW_VARIANT=base eco-views eco-shift-hold THREADS=2`` (15:23 to 15:44, beside both whole
+sign-off runs)::
+
+    core 70392.8 um2: cells 15842.7 um2 (93366), taps 318.7 um2 (10930), macros 20971.4 um2, 992978 fillers and decaps left out
+    pass: utilization 52.8%, target 52% within 1 point
+    pass: SLVT share 0.0% (0 of 93366 cells), limit 35%
+    SCAN SHIFT PASS: 17 chains, 19824 flops, 2470 cycles
+    shift hold (ss): worst hold slack on a scan data pin 10.76 ps at u_egress.g_place[3].data[286]$_DFF_P_/SI
+    shift hold (tt): worst hold slack on a scan data pin 11.43 ps at u_egress.g_place[3].data[286]$_DFF_P_/SI
+    shift hold (ff): worst hold slack on a scan data pin 6.85 ps at u_egress.g_place[0].data[62]$_DFF_P_/SI
+    shift-hold-tests: held: failed as expected
+    shift-hold-tests: uncertain: failed as expected
+
+Every check passes; all 19,824 scan data pins are timed at each corner, 14,066 of them behind
+a clock gate.
+
+Whole sign-off run (commit fd30a29)
+-----------------------------------
+
+``signoff run signoff/pru_eco.toml -j 6 --record``, from 15:01 beside the base's run, ended
+**SIGNOFF FAIL** after about 90 min: 27 checks passed, ``clocks`` and ``ir`` failed (antenna,
+rebuilt, levels, faults and record not applicable). Setup +10.80 ps at SS, hold +7.35 ps
+(FF), shift hold +10.76 ps at SS, 124 ECO instances (limit 150), frozen, equivalence, bench
+(64 GB/s, 6 cycles), DRC, LVS and routing pass. The failures are the base's own (runs/
+full-pass-11.rst): port registers up to 96.9 ps from the mean clock at SS (28 over 50 ps),
+clock-pin slew 71.07 ps at TT (22 pins over 60 ps) and 2.74% of VSS drop at
+``clkbuf_9_422__f_clk_regs``, since the ECO keeps the base's clock tree and those cells.
+
 Status
 ------
 
-The final database, netlist and GDS of eco-3 were written at 10:11, 49 min after the route's
-start. Its project checks (``make eco-check-final eco-scan-shift eco-shift-hold``) and its whole
-sign-off run are not made.
+eco-3 is not signed: its whole run failed on the base's clock tree and supply spot. It is to
+be laid out again on the base once the base's clock fix is made.

@@ -99,6 +99,138 @@ read on this link was not looked up for this record. The damaged copies of the c
 pins and 93 others are untimed; with a 2 ns hold uncertainty all 19,824 miss (worst
 -1,988.00 ps).
 
+Shift constraints' reference register (commit fd30a29)
+-----------------------------------------------------
+
+Sign-off's own timing of the repaired layout (its extraction run, ``--only parasitics``)
+read this link at +11.4 ps in shift mode at SS, from a reference register clocked at
+342.8 ps, behind a clock gate. Sign-off reads the ASAP7 clock gate's falling arc without
+its ``(ENA) + (!ENA * SE)`` condition, so in its shift mode, with ``test_mode`` held at 1,
+the gated registers are clocked and count towards the mean arrival from which
+``at_mean_arrival`` chooses the reference. The views stage read the stock libraries, where
+that gate passes no edge, so the mean and the reference came from the ungated registers
+only: ``g_bank[0].u_bank.u_lookup.s4_tag[13]``, clocked at 330.17 ps, 12.3 ps earlier than
+the register that sign-off names. The flat check's miss came from that reference, not from
+the layout; a trial that swapped ``scan_in_buffer_9`` to a slower buffer in the
+last-violation fix found no master that gave the link its margin within the slew limit's
+10% margin (the BUFx2 RVT in place read -0.95 ps on that timing, every other buffer
+less; the hold buffers read +33 to +77 ps, with 309 to 469 ps of slew on the two scan
+inputs' wires against the limit of 320 ps) and was not kept.
+
+The views stage now writes the constraint files with a run-time copy of the sequential
+libraries in which that condition is removed (10 arcs in each of the LVT and RVT SS
+libraries; the copy stops with an error on a library that has none, as it did on the
+INVBUF library in a trial). The timing models keep the stock libraries. On full-11's final
+layout ``make FLOW_VARIANT=base views`` (15:03 to 15:17, 2 threads, beside both whole
+sign-off runs) wrote a functional file identical to the one before, byte for byte, and a
+shift file that differs only in its reference registers: ``u_fetch.r_data[65]`` for
+``clk`` (clocked at 342.48 ps at SS) and ``u_apb.read_data[9]`` for ``pclk``, the
+registers that the whole sign-off run of this layout names at SS. ``make -k
+FLOW_VARIANT=base shift-hold shift-hold-tests THREADS=2``::
+
+    shift hold (ss): worst hold slack on a scan data pin 10.92 ps at u_egress.g_place[3].data[286]$_DFF_P_/SI
+    shift hold (ss): PASS
+    shift hold (tt): worst hold slack on a scan data pin 11.92 ps at u_fetch.r_data[86]$_DFF_P_/SI
+    shift hold (tt): PASS
+    shift hold (ff): worst hold slack on a scan data pin 8.12 ps at u_egress.g_place[3].data[323]$_DFF_P_/SI
+    shift hold (ff): PASS
+    shift-hold-tests: held: failed as expected
+    shift-hold-tests: uncertain: failed as expected
+
+Sign-off's shift mode at SS reads the same pin at +10.92 ps (0.010916 ns in its timing
+table). Every one of the 19,824 scan data pins is timed at each corner, 14,066 of them
+behind a clock gate; with ``test_mode`` held at 1 the 14,066 and 93 others are untimed.
+
+Whole sign-off run (commit fd30a29)
+-----------------------------------
+
+``signoff run signoff/pru.toml -D variant=base -j 6 --record`` on full-11's final layout,
+from 15:01 beside the low-credit revision's run (eco-3), ended **SIGNOFF FAIL** after
+4,250 s: 26 checks passed, ``clocks`` and ``ir`` failed, frozen, antenna, rebuilt,
+levels, faults and record not applicable::
+
+    FAIL  clocks       11 of 16 items passed
+        fail port_skew/func/SS/clk: 0.096976 ns (at most 0.05), u_fetch.ar_addr[39]$_DFFE_PP_/CLK at 0.4682, mean 0.3712; 28 of 5338 port registers over
+        fail slew/func/TT: 71.07 ps (at most 60), u_egress.g_desc[5].value[48]$_DFF_P_/CLK; 22 of 19836 pins over
+        fail port_skew/func/TT/clk: 0.068932 ns (at most 0.05), ...; 18 of 5338 port registers over
+        fail port_skew/func/FF/clk: 0.052964 ns (at most 0.05), ...; 18 of 5338 port registers over
+        fail slew/shift/TT: 71.07 ps (at most 60), ...; 22 of 19836 pins over
+    FAIL  ir           1 of 2 items passed
+        fail drop/VSS: 2.7343 % (at most 2.5), 19.1 mV at clkbuf_9_422__f_clk_regs (175.446, 184.14)
+
+Its figures: setup +11.37 ps at SS (+141.85 ps TT, +210.70 ps FF), hold +7.77 ps (FF;
++15.37 ps SS), shift hold +10.92 ps at SS and +7.77 ps at FF, power 146.0 mW at the
+workload, 93,242 cells, 52.7%, DRC, LVS, routing, equivalence, bench (64 GB/s, 6 cycles),
+coverage (99.65% lines, 99.24% branches) and mutants (96.7%, 90% of control mutants; the
+same three survivors) passed.
+
+What the failures are, read on sign-off's extraction of the final layout
+(``u_fetch`` registers at the east edge's south end):
+
+- The 28 port registers over the limit at SS hang below ``balance_tap_489`` (297 ps) and
+  three BUFx2 delay buffers in series that the tree stage's clock balance made
+  (``balance_delay_195823070`` 341 ps, ``..._195923071`` 387 ps, ``..._196023072``
+  439 ps), each also driving two other branches (7 to 9 fF, 45 to 51 ps each at SS, against
+  the balance's own estimate of much less). Behind them stand ``leaf_port_722939``
+  (10 ``r_data`` registers at 437 ps) and ``balance_tap_574`` with ``leaf_port_1222944``
+  (18 ``ar_addr``, ``r_data`` and ``check_addr`` registers at 466 to 468 ps); the mean is
+  371.2 ps. The tree stage's own estimate had put the latest register at 504.4 ps at SS
+  (mean 399.9 ps).
+- The 22 clock pins over 60 ps at TT are behind three ICGx4 clock gate copies, each driving
+  16 registers up to 18 um away: ``u_egress.g_desc[5].u_gate.u_icg_copy7`` (13 pins, 58 ps
+  at its output, 71 ps at the farthest register), ``u_egress.g_place[1].u_gate.u_icg_copy22``
+  (6) and ``u_ingress0.g_slot[2].u_beat2_gate.u_icg_copy9`` (3).
+- The VSS drop peaks at two BUFx24 leaf buffers, ``clkbuf_9_421__f_clk_regs`` and
+  ``clkbuf_9_422__f_clk_regs``, which stand on the same VSS rail at the first sites of their
+  rows, beside an SRAM's east edge (the rows start at 174.47 um); the next spot, two other
+  leaf buffers at the same edge 24 um north, reads 17.3 mV (2.47%).
+
+The low-credit revision's whole run on eco-3 failed on the same three items (runs/eco-3.rst),
+since its clock tree and those cells are the base's.
+
+Clock fix (5_8_clockfix, 5_9_clockroute)
+----------------------------------------
+
+A stage on the last route's layout mends the three causes above (flow/scripts/clockfix.tcl,
+doc/spec.rst, Flow). It extracts the layout itself with the rules that sign-off reads and
+reads that extraction for SS, TT and FF before the constraints; its own reading before any
+change was setup +11.66 ps and hold +8.12 ps, the mean clock 371.2 / 282.5 / 232.9 ps
+(sign-off: 371.2 / 282.5 / 232.9) and the worst port register 97.0 ps from it. Three
+versions were run (17:10 to 17:30, 8 threads):
+
+- The first moved the buffers of a late leaf's own branch (each hung from a net above it)
+  and estimated every net that a trial touched. A net that a trial had estimated kept its
+  estimate after the trial was undone, so the next leaf was judged on lighter nets (its port
+  registers read 30 ps from the mean where the extraction put them at 88), and every move
+  that reached the target cost setup (-30.7 to -63.7 ps on the trials' estimates), since
+  each delay buffer of the chain also drives two other branches. It was stopped, and so was
+  a second that added sizing of the delay buffers.
+- The kept version hangs the late leaf alone from another clock buffer's net within 30 um,
+  chosen on the extraction (each leaf's own delay added to the net's arrival), then checks
+  the move on the estimate of the two nets that it changes:
+
+      leaf leaf_port_722939: hung from balance_feed_405 (was balance_delay_196023064), its port registers 66.0 -> 9.3 ps from the mean (2.6 ps predicted)
+      leaf leaf_port_1222944: hung from balance_feed_483 (was balance_feed_574), its port registers 88.0 -> 17.6 ps from the mean (15.1 ps predicted)
+      leaf leaf_port_1922951: hung from balance_feed_395 (was balance_feed_564), its port registers 41.4 -> 24.0 ps from the mean (4.3 ps predicted)
+      port registers: 3 moves, worst 46.5 ps from the mean (u_ingress0.g_slot\[3\].beat2_data\[209\]$_DFF_P_)
+
+  The worst left is a register behind an ingress clock gate that the tree aims 20 ps late
+  (sign-off counts it under 50 ps). 19 clock nets had a register clock pin over 55 ps at
+  TT: 17 clock gate copies were moved to the centre of their registers and 2 sized from
+  ICGx4 to ICGx5 (``u_egress.g_desc[5].u_icg_copy7`` 71.1 to 47.4 ps), and the worst pin
+  then read 54.7 ps. The row-end rule first missed the SRAM beside the hot rows, whose edge
+  stands 2.02 um from the rows' start (the rule allowed 2 um; now 3); with it widened it
+  also moved trunk buffers of the tree (``clkbuf_3_6_0_clk`` and others; that version was
+  stopped before its end), and it was then held to leaves: 37 leaf
+  buffers moved 6 um into their rows, ``clkbuf_9_421`` and ``clkbuf_9_422`` among them.
+  59 cells changed, none added or removed, 137 nets routed again.
+
+The stage's closing timing on its own session read hold -2.52 ps after the legalization and
+global route; a fresh session on its output database (the same extraction, the 138 nets
+without wires estimated from placement, SS, TT and FF) read hold +8.12 ps and setup as
+before. The stage's in-session figure is not to be trusted as it stands (the estimates of
+the trials' nets), and the whole sign-off run decides.
+
 Status
 ------
 

@@ -194,7 +194,7 @@ a SIGNOFF PASS from `signoff` counts as signed off.
 | `make ci` | the test command: lock, design, bench, coverage and mutants, the proofs, the flow through placement, the early constraint check, the floorplan and scan check, and the four-state reset simulation |
 | `make bench` | `signoff run signoff/pru.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis through scan stitching, with the placed design's checks |
-| `make final` | clock tree, global and detailed routing, fill, the routed layout as a database of its own (routed/), sign-off's extraction of it (`signoff --only parasitics`), the post-route repair on that extraction (`5_4_repair`: the extraction read before the constraints and every changed net estimated from its placement, rebuffer chains and the buffers below a setup miss's chain removed inside the incremental global route and that net buffered again for timing, slew, setup, hold in function and shift, slew again, setup and hold once more, legalized, routed globally again, and stopped if any net has neither a wire nor guides), its detailed route in a process of its own (`5_5_reroute`), the repaired layout as a database of its own (repaired/) and sign-off's extraction of it, the last-violation fix on that extraction (`5_6_lastfix`: each cell on the paths under a 20 ps setup margin tried in every drive and threshold of its family with every net keeping its extracted parasitics, no cell added or removed, clock-net cells left alone, and the extraction read again to show the slack unchanged), its detailed route (`5_7_lastroute`), and the final database, netlist and GDS. Each detailed route needs about 40 GB, so nothing else heavy may run beside it |
+| `make final` | clock tree, global and detailed routing, fill, the routed layout as a database of its own (routed/), sign-off's extraction of it (`signoff --only parasitics`), the post-route repair on that extraction (`5_4_repair`: the extraction read before the constraints and every changed net estimated from its placement, rebuffer chains and the buffers below a setup miss's chain removed inside the incremental global route and that net buffered again for timing, slew, setup, hold in function and shift, slew again, setup and hold once more, legalized, routed globally again, and stopped if any net has neither a wire nor guides), its detailed route in a process of its own (`5_5_reroute`), the repaired layout as a database of its own (repaired/) and sign-off's extraction of it, the last-violation fix on that extraction (`5_6_lastfix`: each cell on the paths under a 20 ps setup margin tried in every drive and threshold of its family with every net keeping its extracted parasitics, no cell added or removed, clock-net cells left alone, and the extraction read again to show the slack unchanged), its detailed route (`5_7_lastroute`), the clock fix on its own extraction of that layout (`5_8_clockfix`: a leaf whose port registers stand over 40 ps from the mean clock hung from a nearby tree net that brings them to it, the driver of a clock net with a register clock pin over 55 ps of slew at TT sized up or moved to its registers' centre, a leaf clock buffer at a row's end beside an SRAM moved 6 um into the row, each kept only under the timing margins), its detailed route (`5_9_clockroute`), and the final database, netlist and GDS. Each detailed route needs about 40 GB, so nothing else heavy may run beside it |
 | `make views` | the hand-off views of the variant's final layout in its results folder, under views/: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of each mode. The layout is taken as it stands, and `make final views` rebuilds it first |
 | `make shift-hold`, `make shift-hold-tests` | the flat shift-mode hold check of the views in OpenSTA at SS, TT and FF (netlist, SPEF and the delivered shift constraints, with no layout database): every scan data pin timed for hold, those behind clock gates too, and none missing; and the check on two damaged copies of the shift constraints, which it must fail. `make eco-shift-hold` runs both on the low-credit revision's views |
 | `make signoff` | everything from a clean checkout to GDS for both revisions (the base's `make final`, then the low-credit revision's `make eco-synth eco-final`, each detailed route alone on the machine), then the two whole sign-off runs (`signoff/pru.toml` and `signoff/pru_eco.toml`, 6 cores each) side by side with the project's checks (floorplan, utilization and SLVT share, scan shift, and the views with their flat shift-mode hold check of both layouts, four-state, proofs). Each part logs to build/signoff-logs/, and the target fails if any part fails or leaves no result |
