@@ -107,7 +107,19 @@ $(eval $(call stage,5_7_lastroute,5_6_lastfix,lastfix_route))
 # The clock fix on the last route's layout (5_8_clockfix: port registers far from the mean
 # clock, clock-pin slew at TT, leaf buffers at the ends of rows beside an SRAM), on its own
 # extraction, and its detailed route in a process of its own (5_9_clockroute).
-$(eval $(call stage,5_8_clockfix,5_7_lastroute,clockfix))
+$(FLOW_RESULTS)/5_8_extract.inputs: $(FLOW_RESULTS)/5_7_lastroute.odb flow/scripts/clockfix_extract.tcl content
+	$(hashes)
+
+$(FLOW_RESULTS)/5_8_clockfix_extracted.spef: $(FLOW_RESULTS)/5_8_extract.inputs
+	$(ORFS) run RUN_SCRIPT=flow/scripts/clockfix_extract.tcl RUN_LOG_NAME_STEM=5_8_extract
+	test -s $@
+
+$(FLOW_RESULTS)/5_8_clockfix.inputs: $(FLOW_RESULTS)/5_7_lastroute.odb $(FLOW_RESULTS)/5_8_clockfix_extracted.spef \
+		flow/scripts/clockfix.tcl $(FLOW_SETTINGS) content
+	$(hashes)
+
+$(FLOW_RESULTS)/5_8_clockfix.odb: $(FLOW_RESULTS)/5_8_clockfix.inputs
+	$(ORFS) run RUN_SCRIPT=flow/scripts/clockfix.tcl RUN_LOG_NAME_STEM=5_8_clockfix
 $(eval $(call stage,5_9_clockroute,5_8_clockfix,clockfix_route))
 
 # The GUI draws the pictures off screen.

@@ -225,6 +225,15 @@ versions were run (17:10 to 17:30, 8 threads):
   buffers moved 6 um into their rows, ``clkbuf_9_421`` and ``clkbuf_9_422`` among them.
   59 cells changed, none added or removed, 137 nets routed again.
 
+The first detailed route of the kept version (5_9_clockroute, 17:31) stood at 2,758,860
+violations 13 minutes into its first pass, at 44.9 GB of the machine's 47, and was stopped.
+The stage had extracted the layout in its own session and written its database after it
+(282 MB, against 213 MB for the last-violation fix's): the extraction's data went into the
+database that the router read. The extraction is now a step of its own (5_8_extract,
+flow/scripts/clockfix_extract.tcl) that writes the SPEF only, and the stage reads that SPEF;
+the same moves were made again (17:44 to 17:54), the database is 213 MB, and its detailed
+route stood at 367 violations at 30% of its first pass (the last route's: 1,071).
+
 The stage's closing timing on its own session read hold -2.52 ps after the legalization and
 global route; a fresh session on its output database (the same extraction, the 138 nets
 without wires estimated from placement, SS, TT and FF) read hold +8.12 ps and setup as

@@ -44,14 +44,15 @@ source $::env(SET_RC_TCL)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
-# The routed layout's extraction, read for every corner before the constraints, as sign-off
-# reads its own (one set of rules serves all corners). The estimator is set up by a whole
-# estimate first, which the extraction replaces, so that a changed net can be estimated alone.
+# The routed layout's extraction (5_8_extract, a process of its own), read for every corner
+# before the constraints, as sign-off reads its own (one set of rules serves all corners). The
+# estimator is set up by a whole estimate first, which the extraction replaces, so that a
+# changed net can be estimated alone.
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_8_clockfix_extracted.spef
-write_spef $spef
+if {![file isfile $spef] || [file size $spef] == 0} {
+  error "the clock fix needs the extraction of the last route's layout ($spef)"
+}
 foreach corner {slow typ fast} {
   read_spef -corner $corner $spef
 }
