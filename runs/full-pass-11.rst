@@ -232,7 +232,8 @@ The stage had extracted the layout in its own session and written its database a
 database that the router read. The extraction is now a step of its own (5_8_extract,
 flow/scripts/clockfix_extract.tcl) that writes the SPEF only, and the stage reads that SPEF;
 the same moves were made again (17:44 to 17:54), the database is 213 MB, and its detailed
-route stood at 367 violations at 30% of its first pass (the last route's: 1,071).
+route (17:55) ended clean: 1,092, 50, 28 and 0 violations, antenna 0, 32 min 17 s at 10
+threads, peak 41.9 GB. The final database and GDS followed (``make FLOW_VARIANT=base final``).
 
 The stage's closing timing on its own session read hold -2.52 ps after the legalization and
 global route; a fresh session on its output database (the same extraction, the 138 nets
@@ -240,8 +241,59 @@ without wires estimated from placement, SS, TT and FF) read hold +8.12 ps and se
 before. The stage's in-session figure is not to be trusted as it stands (the estimates of
 the trials' nets), and the whole sign-off run decides.
 
+Project checks and whole sign-off run of the layout with the clock fix (commit d473456)
+--------------------------------------------------------------------------------------
+
+``make -k FLOW_VARIANT=base THREADS=2 views shift-hold shift-hold-tests`` and ``make -k
+FLOW_VARIANT=base THREADS=2 check-final scan-shift`` (beside the sign-off run)::
+
+    shift hold (ss): worst hold slack on a scan data pin 10.67 ps at u_egress.g_place[3].data[286]$_DFF_P_/SI
+    shift hold (tt): worst hold slack on a scan data pin 11.35 ps at u_egress.g_place[3].data[286]$_DFF_P_/SI
+    shift hold (ff): worst hold slack on a scan data pin 4.90 ps at g_bank[1].u_bank.u_ctx_update.q_set[3][1]$_DFFE_PP_/SI
+    shift-hold-tests: held: failed as expected
+    shift-hold-tests: uncertain: failed as expected
+    pass: utilization 52.7%, target 52% within 1 point
+    pass: SLVT share 0.0% (0 of 93242 cells), limit 35%
+    SCAN SHIFT PASS: 17 chains, 19824 flops, 2470 cycles
+
+The shift file's reference register of ``clk`` is ``u_pending.g_bank[0].g_entry[23].value[7]``,
+the one that sign-off's shift mode names at SS, and sign-off reads +10.675 ps on the same
+scan data pin. A race between two makes run at once (the layout picture and the checks),
+both hashing the last-violation fix's inputs, left that file newer than its database, and
+the checks' make started the last-violation fix again; it was stopped before it wrote
+anything, the file's date was set back, and the checks were run again alone.
+
+``signoff run signoff/pru.toml -D variant=base -j 10 --record`` from 18:30:
+ended **SIGNOFF FAIL** after 3,945 s: 26 checks passed, ``clocks`` and ``electrical`` failed
+(frozen, antenna, rebuilt, levels, faults and record not applicable)::
+
+    FAIL  electrical   9 of 13 items passed
+        fail slew/func/SS: 1 pins over; worst u_egress.g_place[2].u_gate.u_icg_copy26/SE 0.3203 ns (at most 0.32)
+        fail slew/func/FF: 7 pins over; worst u_egress.g_place[2].u_gate.u_icg_copy26/SE 0.3254 ns (at most 0.32), u_egress.g_place[1].u_gate.u_icg_copy30/SE 0.3241 ns (at most 0.32)
+        fail slew/shift/SS: 1 pins over; ...
+        fail slew/shift/FF: 7 pins over; ...
+    PASS  ir           2 of 2 items passed
+    FAIL  clocks       14 of 16 items passed
+        fail slew/func/TT: 64.209 ps (at most 60), u_egress.g_desc[5].value[48]$_DFF_P_/CLK; 23 of 19836 pins over
+        fail slew/shift/TT: 64.209 ps (at most 60), u_egress.g_desc[5].value[48]$_DFF_P_/CLK; 23 of 19836 pins over
+
+Its figures: port registers within 46.5 ps of the mean clock at every corner (was 97.0 ps),
+static drop 2.30% (16.1 mV; was 2.73%), setup +11.25 ps at SS (+139.46 ps TT, +212.07 ps
+FF), hold +4.90 ps (FF; +15.06 ps SS, +11.92 ps TT), shift hold +10.68 ps at SS and
++4.90 ps at FF, power 146.1 mW, 93,242 cells, 52.7%; DRC, LVS, routing, equivalence, bench
+(64 GB/s, 6 cycles), coverage and mutants pass. The clock fix's moves of the port leaves and
+of the leaf buffers beside the SRAMs did what they were for. Its slew fix did not: it judged
+each changed clock net on its placement estimate, which read 47.4 ps at TT for the ICGx5 on
+``u_egress.g_desc[5].gclk_copy7`` where the routed layout reads 64.2 ps on the same pin, and
+it moved 17 clock gates towards their registers without holding the data slew limit on their
+test-enable nets, which the moves lengthened (7 ``SE`` pins over 320 ps at FF, on gates that
+were not moved themselves). FF hold fell from +7.77 to +4.90 ps.
+
 Status
 ------
 
-full-11 is not signed. Its shift-mode hold miss stands open, and its whole sign-off run has
-not been made. The low-credit revision's ECO on it is runs/eco-3.rst.
+full-11 is not signed. With the clock fix its port registers and its drop pass sign-off, and
+its clock-pin slew at TT (23 pins over 60 ps) and the slew of 7 clock gates' test-enable
+pins at FF (over 320 ps) do not; both come from the clock fix itself, which judged clock
+slew on placement estimates and did not hold the data slew limit on the nets that its moves
+lengthened. The low-credit revision's ECO is to follow the base's next layout.

@@ -68,3 +68,6 @@ full-11,67833b9,16,last route clean in 26 min 56 s; final layout (check-final an
 eco-3,67833b9 + eco patch,16,ECO stage on full-11 stopped by its slew check (9 violations; commit c7d3fbd),,,,,,,,,eco-3.rst
 eco-3,67833b9 + eco patch,16,ECO stage on full-11 (commit be50168): 124 cells added with 8 spares; slew capacitance fanout 0,102.77,,-67.84,,,,,,eco-3.rst
 eco-3,67833b9 + eco patch,16,ECO route clean in 29 min 02 s; threshold fix 6 swaps on sign-off extraction (-42.59 ps before; 200 endpoints under 10 ps); final database; checks not run; not signed,9.26,,7.35,0,0,,,,eco-3.rst
+full-11,67833b9,16,whole sign-off FAIL at commit fd30a29 (clocks: port registers 97.0 ps from the mean and clock-pin slew 71.07 ps at TT; ir: VSS 2.73%); make shift-hold passes with the views mend,11.37,,7.77,0,0,93242,37118,52.7,full-pass-11.rst
+eco-3,67833b9 + eco patch,16,project checks pass; whole sign-off FAIL at commit fd30a29 on the base items (clocks and ir),10.80,,7.35,0,0,93366,,52.8,eco-3.rst
+full-11 clock fix,67833b9,16,clock fix (59 cells) and route clean in 32 min 17 s; whole sign-off FAIL at commit d473456 (clock-pin slew 64.21 ps at TT on 23 pins; SE pin slew 325.4 ps at FF on 7 pins); port registers 46.5 ps and drop 2.30% pass,11.25,,4.90,0,0,93242,37118,52.7,full-pass-11.rst

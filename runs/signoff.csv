@@ -7,14 +7,14 @@ pru,core_area_um2,70392.8
 pru,die_area_um2,71599
 pru,excepted_endpoints,340
 pru,exceptions,9
-pru,hold_slack_ns,0.007768
+pru,hold_slack_ns,0.004896
 pru,max_delays_ns,11
 pru,period_ns,1
-pru,power_mw,146.045
-pru,setup_slack_ns,0.011367
+pru,power_mw,146.056
+pru,setup_slack_ns,0.011248
 pru,synth_cells,82337
 pru,timed_endpoints,88101
-pru,wire_length_um,1.22244e+06
+pru,wire_length_um,1.22264e+06
 pru_eco,bench_cycles,7033
 pru_eco,bench_hit_latency_cycles,6
 pru_eco,bench_throughput_gbps,64

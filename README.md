@@ -12,8 +12,8 @@ over APB. The block is ASAP7, one flat level with 21 SRAM macros, clocked at
 
 ![layout of full-11, north up: SRAM macros outlined and named, bank 0 along the north edge and bank 1 along the south, pending buffer pairs in the middle band, standard cells coloured by unit](doc/images/layout.png)
 
-The picture is the base's final layout of the RTL of this commit (full-11,
-runs/full-pass-11.rst, not yet signed) on the 218.79 x 327.25 um outline, drawn by `make picture`
+The picture is the base's final layout of the RTL of this commit (full-11 with
+its clock fix, runs/full-pass-11.rst) on the 218.79 x 327.25 um outline, drawn by `make picture`
 (scripts/layout_picture.py) from the DEF of its database, without wires or
 power grid. Each pixel takes the colour of the unit with the most cell area in
 it. The placement that full-6 to full-9 share has its density in
@@ -29,17 +29,23 @@ comes with sender status 2, and the two flops through which the APB side reads
 the core reset are not cleared by the APB reset (commit 67833b9; interface,
 Resets), so that an APB access refused with `apb_pslverr` 1 while the resets
 are released has had no effect. The base is laid out from this RTL by a new
-run from synthesis (full-11, runs/full-pass-11.rst): every detailed route
-clean, setup +8.04 ps and hold +8.11 ps on sign-off's extraction of the
-repaired layout after the last-violation fix, `make check-final` (52.7%,
-SLVT 0%) and `make scan-shift` (17 chains, 19,824 flops) pass on the final
-layout, and the flat shift-mode hold check of its views (`make shift-hold`)
-fails at SS by 1.40 ps on one scan data pin (open items). The low-credit
-revision's ECO on it (eco-3, runs/eco-3.rst: 124 cells added, no slew,
-capacitance or fanout violation, route clean, 6 cells swapped in threshold
-for +9.26 ps setup on sign-off's extraction) has its final database; its
-project checks are not run. Neither
-revision's whole sign-off run has been made at this RTL; until then the
+run from synthesis (full-11, runs/full-pass-11.rst). Its whole sign-off run
+(commit fd30a29) failed on two checks only: 28 port registers up to 97.0 ps
+from the mean clock at SS (limit 50), 22 register clock pins at up to 71.07 ps
+of slew at TT (limit 60) and 2.73% of static drop on VSS (limit 2.5%); setup
+(+11.37 ps), hold (+7.77 ps), DRC, LVS, equivalence and the rest passed. A
+clock fix stage on the routed layout (`5_8_clockfix`, spec, Flow) mends the
+three causes: three late port leaves hung from nearby tree nets (worst port
+register 97.0 to 46.5 ps on its own extraction), 19 clock gate drivers moved to
+their registers' centre or sized (worst clock-pin slew 54.7 ps at TT), and 37
+leaf buffers moved off the rows' ends beside the SRAMs, where the supply rail is
+fed from one side. The whole sign-off run of the base's layout with the clock fix (commit d473456) ended SIGNOFF FAIL on two items: clock-pin slew at TT still reached 64.21 ps on 23 pins (limit 60; the stage's placement estimate had read 54.7 ps), and the moved clock gates lengthened the test-mode nets to their `SE` pins, 7 of which read up to 325.4 ps of slew at FF (limit 320). The port registers (all corners) and the static drop now pass, and so do setup, hold and the other checks (runs/full-pass-11.rst). The delivered shift constraints now name the
+reference register that sign-off names (commit fd30a29), and the flat
+shift-mode hold check of the views passes (`make shift-hold` on the clock-fixed layout's views: +10.67 ps at SS, +11.35 ps at TT, +4.90 ps at FF, every one of the 19,824 scan data pins timed).
+The low-credit revision's ECO on full-11 before the clock fix (eco-3,
+runs/eco-3.rst: 124 cells, route clean, project checks pass) failed its whole
+run on the same base items and is to be laid out again on the fixed base; its
+new layout and sign-off are not made in this commit. Until then the signed
 verdicts and figures below are those of the RTL before both changes (RTL
 6e7987d, and the low-credit patches on it). Every ECO and repair stage in the
 tree is a stage of the new layouts, so no script is left over from the signed
@@ -225,17 +231,17 @@ over the 20 minutes aimed at, bound by timing-driven global placement (about
 
 ## Open items
 
-- Neither revision is signed at the RTL of this commit (above). The base's
-  layout of it, full-11 (runs/full-pass-11.rst), fails the flat shift-mode
-  hold check of its views at SS: the scan data pin of chain 9's first flop,
-  `u_egress.g_place[3].data[286]`, behind a clock gate, misses hold by 1.40 ps
-  on the path from `scan_in[9]` (+5.67 ps at TT, +4.00 ps at FF, every other
-  pin met). The post-route repair times that link with `test_mode` free and an
-  8 ps margin, but the last-violation fix and the last route after it check
-  setup and functional hold only. The whole sign-off runs of both revisions,
-  and the low-credit revision's project checks on eco-3 (runs/eco-3.rst),
-  are still to be made, and a mend of this miss redoes the base from the
-  stage that changes and eco-3 after it.
+- The low-credit revision is not signed at the RTL of this commit. Its ECO on
+  full-11 before the clock fix (eco-3) failed its whole run on the base's clock
+  and supply items (runs/eco-3.rst); it is to be laid out again on the base's
+  final layout with the clock fix (`make FLOW_VARIANT=base eco-synth eco-final`,
+  about 55 min with the route alone on the machine) and signed.
+- The base is not signed at the RTL of this commit: the whole run of its layout with the clock fix failed on clock-pin slew at TT (64.21 ps, 23 pins behind egress and ingress clock gate copies, limit 60) and on the slew of 7 clock gates' `SE` pins at FF (325.4 ps, limit 320), with everything else passing (runs/full-pass-11.rst). The clock fix judged clock slew on placement estimates of the nets it changed, which read 47.4 ps where the routed layout reads 64.2 ps on the same net, and it did not check the slew of the input nets of the clock gates that it moved. Its next version is to judge slew on the routed extraction or with a margin that covers the step, and to hold the data slew limit on every net that a move lengthens; the base then goes through the clock fix, its route and a whole sign-off run again (about 2 h), and the low-credit revision after it.
+- The clock fix's own closing timing, in its session, read hold -2.52 ps after
+  legalization and global route, where a fresh session on its output database
+  with the same extraction read +8.12 ps (runs/full-pass-11.rst); the stage's
+  in-session reading is not to be trusted as it stands and is to be mended. The
+  whole sign-off run decides.
 - full-10 (runs/full-pass-10.rst) and its ECO eco-2 (runs/eco-2.rst), laid out
   from the RTL of commit dc9e4a9, are not signed, since the RTL changed after
   them.
@@ -249,12 +255,13 @@ over the 20 minutes aimed at, bound by timing-driven global placement (about
   route 19 min, detailed route 59 min, the routed layout, its extraction and
   the repair 29 min, reroute 28 min, the repaired layout, its extraction and
   the last-violation fix 23 min, last route 28 min, final database and GDS
-  14 min). The
-  low-credit revision's ECO stage took about 4 min; eco-2 on full-10 took
-  45 min from its route to its final database. The base's whole sign-off run
-  took 3 h 40 min and the low-credit revision's 1 h 50 min (both at the
-  RTL before); `make signoff` runs them side by side, so the estimate from a
-  clean checkout is about 8 h 40 min, against a session of 8 h.
+  14 min); the clock fix adds about 10 min for its extraction and moves,
+  about 27 min for its detailed route and 14 min for the final database
+  again. The low-credit revision's ECO stage took about 4 min, and eco-3 took
+  49 min from its route to its final database. On full-11 the base's whole
+  sign-off run took 71 min and the low-credit revision's about 90 min, side by
+  side (at the RTL before, 3 h 40 min and 1 h 50 min), so the estimate from a
+  clean checkout is about 7 h 30 min, against a session of 8 h.
 - The signed layouts were built while the flow's `read_constraints` read the
   SDC inside `sta::with_output_to_variable`, which catches an error and
   returns it as its result, so an error in the SDC would not have stopped a
