@@ -2,6 +2,7 @@
   "top": "pru",
   "files": [
     "rtl/pru_sync.v",
+    "rtl/pru_sync_noclear.v",
     "rtl/pru_reset_sync.v",
     "rtl/pru_clock_gate.v",
     "rtl/pru_sram_256x32.v",

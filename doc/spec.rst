@@ -56,7 +56,9 @@ Module                        Count  Function
                                      registers.
 ``pru_sram_256x32`` etc.      21     Wrappers of the four macro types.
 ``pru_clock_gate``            178    Wrapper of ``ICGx1_ASAP7_75t_R``.
-``pru_sync``                         Two-flop synchronizer with asynchronous clear.
+``pru_sync``                   3      Two-flop synchronizer with asynchronous clear.
+``pru_sync_noclear``          1      Two-flop synchronizer with no clear (the APB
+                                     side's view of the core reset).
 ``pru_reset_sync``            3      Reset synchronizer, asserted asynchronously.
 ============================  =====  =====================================================
 
@@ -639,10 +641,11 @@ synchronizer (``pru_reset_sync``, two flops with asynchronous clear):
 ``u_core_rst_sync`` releases ``rst_n`` on ``clk``, ``u_apb_rst_sync`` releases
 ``presetn`` on ``pclk``, and ``u_core_rst_pclk_sync`` gives the APB side its
 view of the core reset. Because that view is asserted asynchronously, the APB
-slave's state machine reads it through two more flops (``core_down``), which
-the APB reset does not clear: both clocks run while either reset is asserted,
-so they follow the core reset through any APB reset, and the view is right from
-the first ``pclk`` cycle after it, whether the core is in reset then or not.
+slave's state machine reads it through a synchronizer that the APB reset does
+not clear (``u_apb.u_core_down_sync``, a ``pru_sync_noclear``): both clocks run
+while either reset is asserted, so it follows the core reset through any APB
+reset, and the view is right from the first ``pclk`` cycle after it, whether
+the core is in reset then or not.
 Every other flop has a synchronous reset or none, so that all flops without an
 asynchronous clear can be scan flops. Every ready and
 valid output is gated by its domain's asynchronously asserted reset, so no port

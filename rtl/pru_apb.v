@@ -77,18 +77,14 @@ module pru_apb #(
 
   // the core reset is synchronized once more because it is asserted
   // asynchronously and here feeds a state machine. The apb reset does not
-  // clear these two flops: both clocks run while either reset is asserted, so
-  // they follow the core reset through any apb reset, and the apb side's view
-  // of the core is right from the first pclk cycle after it.
-  reg core_down_meta;
-  reg core_down_q;
-
-  always @(posedge pclk) begin
-    core_down_meta <= ~core_rst_pclk_n;
-    core_down_q <= core_down_meta;
-  end
-
-  assign core_down = core_down_q;
+  // clear this synchronizer: both clocks run while either reset is asserted,
+  // so it follows the core reset through any apb reset, and the apb side's
+  // view of the core is right from the first pclk cycle after it.
+  pru_sync_noclear u_core_down_sync (
+    .clk (pclk),
+    .d   (~core_rst_pclk_n),
+    .q   (core_down)
+  );
 
   pru_sync u_irq_sync (
     .clk   (pclk),
