@@ -2,7 +2,7 @@ Low-credit ECO on full-11's final layout (eco-3)
 ================================================
 
 The low-credit revision laid out as the ECO of the specification's section Layout ECO on the
-base's final layout of the RTL of commit 67833b9 (full-11, runs/full-pass-11.rst). The
+base's final layout of the RTL of commit ef87d22 (full-11, runs/full-pass-11.rst). The
 patched copy was synthesized again first (``make eco-synth``, at 04:49): its stage inputs now
 hash every patched source file (commit 012e2d9), where before they held only the file list,
 which the APB change left the same.

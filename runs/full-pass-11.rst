@@ -1,8 +1,8 @@
-Eleventh full pass: the RTL of commit 67833b9 from synthesis (full-11)
+Eleventh full pass: the RTL of commit ef87d22 from synthesis (full-11)
 =====================================================================
 
 The base revision laid out again from the RTL whose APB side reads the core reset through
-two flops that the APB reset does not clear (commit 67833b9), which also holds the ingress
+two flops that the APB reset does not clear (commit ef87d22), which also holds the ingress
 data queue's full condition of commit dc9e4a9 and the hand-off shift constraints of commit
 0246e7a. The flow is full-10's (router grid moved in the routes after the repairs, commit
 b1662c0). ``make FLOW_VARIANT=base final`` at the default thread counts (8, detailed route

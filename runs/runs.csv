@@ -61,13 +61,13 @@ full-10,dc9e4a9,16,reroute with the router grid moved (commit b1662c0): clean in
 full-10,dc9e4a9,16,last-violation fix on sign-off extraction of the repaired layout (27 cells resized; 29 endpoints under the 20 ps margin before),20.37,,1.61,0,,,,,full-pass-10.rst
 full-10,dc9e4a9,16,last route clean in 29 min 15 s; final layout (check-final; scan-shift and shift-hold on its views pass); not signed: the RTL changed after it,,,,0,0,92989,37065,52.7,full-pass-10.rst
 eco-2,dc9e4a9 + eco patch,16,ECO on full-10 (121 cells; commit c7d3fbd); route clean in 24 min 30 s; threshold fix 3 swaps on sign-off extraction; not signed: the RTL changed after it,16.18,,1.17,0,0,,,,eco-2.rst
-full-11,67833b9,16,global route: no overflow (M2 36.4% M3 43.0%) at its estimate,-3.96,,5.19,0,,,,,full-pass-11.rst
-full-11,67833b9,16,post-route repair on sign-off extraction (184 cells added; 3159 nets rerouted),5.61,,8.03,0,,,,,full-pass-11.rst
-full-11,67833b9,16,last-violation fix on sign-off extraction of the repaired layout (68 cells resized; 127 endpoints under the 20 ps margin before at -1.25 ps),8.04,,8.11,0,,,,,full-pass-11.rst
-full-11,67833b9,16,last route clean in 26 min 56 s; final layout (check-final and scan-shift pass; shift-hold fails at SS by 1.40 ps on one scan data pin); not signed,,,,0,0,93242,37118,52.7,full-pass-11.rst
-eco-3,67833b9 + eco patch,16,ECO stage on full-11 stopped by its slew check (9 violations; commit c7d3fbd),,,,,,,,,eco-3.rst
-eco-3,67833b9 + eco patch,16,ECO stage on full-11 (commit be50168): 124 cells added with 8 spares; slew capacitance fanout 0,102.77,,-67.84,,,,,,eco-3.rst
-eco-3,67833b9 + eco patch,16,ECO route clean in 29 min 02 s; threshold fix 6 swaps on sign-off extraction (-42.59 ps before; 200 endpoints under 10 ps); final database; checks not run; not signed,9.26,,7.35,0,0,,,,eco-3.rst
-full-11,67833b9,16,whole sign-off FAIL at commit fd30a29 (clocks: port registers 97.0 ps from the mean and clock-pin slew 71.07 ps at TT; ir: VSS 2.73%); make shift-hold passes with the views mend,11.37,,7.77,0,0,93242,37118,52.7,full-pass-11.rst
-eco-3,67833b9 + eco patch,16,project checks pass; whole sign-off FAIL at commit fd30a29 on the base items (clocks and ir),10.80,,7.35,0,0,93366,,52.8,eco-3.rst
-full-11 clock fix,67833b9,16,clock fix (59 cells) and route clean in 32 min 17 s; whole sign-off FAIL at commit d473456 (clock-pin slew 64.21 ps at TT on 23 pins; SE pin slew 325.4 ps at FF on 7 pins); port registers 46.5 ps and drop 2.30% pass,11.25,,4.90,0,0,93242,37118,52.7,full-pass-11.rst
+full-11,ef87d22,16,global route: no overflow (M2 36.4% M3 43.0%) at its estimate,-3.96,,5.19,0,,,,,full-pass-11.rst
+full-11,ef87d22,16,post-route repair on sign-off extraction (184 cells added; 3159 nets rerouted),5.61,,8.03,0,,,,,full-pass-11.rst
+full-11,ef87d22,16,last-violation fix on sign-off extraction of the repaired layout (68 cells resized; 127 endpoints under the 20 ps margin before at -1.25 ps),8.04,,8.11,0,,,,,full-pass-11.rst
+full-11,ef87d22,16,last route clean in 26 min 56 s; final layout (check-final and scan-shift pass; shift-hold fails at SS by 1.40 ps on one scan data pin); not signed,,,,0,0,93242,37118,52.7,full-pass-11.rst
+eco-3,ef87d22 + eco patch,16,ECO stage on full-11 stopped by its slew check (9 violations; commit c7d3fbd),,,,,,,,,eco-3.rst
+eco-3,ef87d22 + eco patch,16,ECO stage on full-11 (commit be50168): 124 cells added with 8 spares; slew capacitance fanout 0,102.77,,-67.84,,,,,,eco-3.rst
+eco-3,ef87d22 + eco patch,16,ECO route clean in 29 min 02 s; threshold fix 6 swaps on sign-off extraction (-42.59 ps before; 200 endpoints under 10 ps); final database; checks not run; not signed,9.26,,7.35,0,0,,,,eco-3.rst
+full-11,ef87d22,16,whole sign-off FAIL at commit fd30a29 (clocks: port registers 97.0 ps from the mean and clock-pin slew 71.07 ps at TT; ir: VSS 2.73%); make shift-hold passes with the views mend,11.37,,7.77,0,0,93242,37118,52.7,full-pass-11.rst
+eco-3,ef87d22 + eco patch,16,project checks pass; whole sign-off FAIL at commit fd30a29 on the base items (clocks and ir),10.80,,7.35,0,0,93366,,52.8,eco-3.rst
+full-11 clock fix,ef87d22,16,clock fix (59 cells) and route clean in 32 min 17 s; whole sign-off FAIL at commit d473456 (clock-pin slew 64.21 ps at TT on 23 pins; SE pin slew 325.4 ps at FF on 7 pins); port registers 46.5 ps and drop 2.30% pass,11.25,,4.90,0,0,93242,37118,52.7,full-pass-11.rst

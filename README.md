@@ -26,7 +26,7 @@ changes to the function of both revisions were made in rtl/: the ingress data
 queue counts as full when the next slot in turn is busy (commit dc9e4a9;
 interface, Sender status), so that a ready held at 0 for want of a slot always
 comes with sender status 2, and the two flops through which the APB side reads
-the core reset are not cleared by the APB reset (commit 67833b9; interface,
+the core reset are not cleared by the APB reset (commit ef87d22; interface,
 Resets), so that an APB access refused with `apb_pslverr` 1 while the resets
 are released has had no effect. The base is laid out from this RTL by a new
 run from synthesis (full-11, runs/full-pass-11.rst). Its whole sign-off run
@@ -102,7 +102,7 @@ condition (`queue_full = busy[alloc_ptr]` in pru_ingress, commit dc9e4a9) is a
 change to the function of both revisions, made in rtl/ with the bench failure
 that it mends as its reason, and so is the APB side's view of the core reset
 (`core_down`, two flops in pru_apb that the APB reset does not clear, commit
-67833b9). Both enter the layouts by a new run from synthesis, which the
+ef87d22). Both enter the layouts by a new run from synthesis, which the
 low-credit patches follow.
 
 ## Targets and results
