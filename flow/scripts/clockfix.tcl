@@ -20,8 +20,11 @@
 #    that the delay buffers also drive, and the estimate of each net that a trial touched
 #    replaced its extraction for the trials after it.)
 #  - a clock net whose register clock pins read over slew_target at TT has its driver sized
-#    up in its own family, or moved to the centre of its registers, whichever meets the target
-#    with the least change, under the same timing condition.
+#    up within its kind (the clock gates' DC forms too), or moved halfway to or onto the
+#    centre of its registers, whichever meets the target with the least change, under the
+#    same timing condition, with the driver's other nets kept within 90% of the data slew
+#    limit and every net judged on its placement estimate scaled by its ratio of extraction
+#    to estimate.
 #  - a leaf buffer of drive 12 or more that stands within edge_reach of the end of its row
 #    beside an SRAM is moved edge_step into the row.
 # No cell is added or removed. Only the cells that the stage moves or resizes may move in
@@ -147,6 +150,81 @@ set setup_floor [expr {min([worst_slack -max], 5.0)}]
 set hold_floor [expr {min([worst_slack -min], 3.0)}]
 proc timing_kept {} {
   return [expr {[worst_slack -max] >= $::setup_floor - 0.01 && [worst_slack -min] >= $::hold_floor - 0.01}]
+}
+
+# ---------------------------------------------------------------------------------------
+# Slew, read on the extraction before any net is estimated.
+#
+# A net's placement estimate reads less slew than its extraction: on full-11 the clock gate
+# that the first version of this stage sized and moved read 47.4 ps at TT on its estimate and
+# 64.2 ps in sign-off once routed, and its moves of 17 clock gates lengthened their test-enable
+# nets to 325.4 ps at FF against the 320 ps limit, which no trial read. So the worst slew of
+# every net that a driver change touches is read here on the extraction, and every trial reads
+# its estimate scaled by that net's ratio of extraction to estimate (one or more).
+set slew_target 52.0
+set data_slew_target [expr {0.9 * 320.0}]
+# a pin's worse slew of rise and fall at one corner
+proc pin_slew {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set worst 0.0
+  foreach rf {rise fall} {
+    set text [$vertex slew_scenes_string $rf [list [sta::find_scene $corner]] max 0 3]
+    if {[string is double -strict $text]} {
+      set worst [expr {max($worst, $text)}]
+    }
+  }
+  return $worst
+}
+proc typ_slew {pin} {
+  return [pin_slew $pin typ]
+}
+# the worst slew at TT on the clock pins (of registers and clock gates) that a net drives
+proc net_clock_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set worst [expr {max($worst, [typ_slew [sta_pin $iterm]])}]
+  }
+  return $worst
+}
+# the worst slew on any pin of a net at any corner
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [sta_pin $iterm]
+    if {$pin eq "" || $pin eq "NULL"} continue
+    foreach corner $::corners {
+      set worst [expr {max($worst, [pin_slew $pin $corner])}]
+    }
+  }
+  return $worst
+}
+# the nets of a cell
+proc cell_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+set slow_nets {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[typ_slew $pin] <= $slew_target} continue
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set net [[$inst findITerm CLK] getNet]
+  dict set slow_nets [$net getName] $net
+}
+puts "clock nets with register clock pins over $slew_target ps at TT: [dict size $slow_nets]"
+set extracted {}
+dict for {name net} $slow_nets {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} continue
+  foreach other [cell_nets [$driver getInst]] {
+    dict set extracted [$other getName] clock [net_clock_slew $other]
+    dict set extracted [$other getName] data [net_slew $other]
+  }
 }
 
 # ---------------------------------------------------------------------------------------
@@ -367,56 +445,75 @@ puts [format "port registers: %d moves, worst %.1f ps from the mean (%s)" $port_
 slacks "after the port moves"
 
 # ---------------------------------------------------------------------------------------
-# Clock-pin slew at TT.
-set slew_target 55.0
-proc typ_slew {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set worst 0.0
-  foreach rf {rise fall} {
-    set text [$vertex slew_scenes_string $rf [list [sta::find_scene typ]] max 0 3]
-    if {[string is double -strict $text]} {
-      set worst [expr {max($worst, $text)}]
+# Clock-pin slew at TT: each clock net found above has its driver sized up within clock
+# gates or clock buffers of its threshold voltage, or moved halfway to or onto the centre
+# of its registers, whichever change is least and meets the target on the scaled estimate,
+# while every other net of the driver keeps its slew within data_slew_target (or within its
+# slew before, where that was over) and its clock pins within slew_target (or as before).
+# The ratio of each net's extraction to its estimate in place
+set ratios {}
+proc ratio {net kind} {
+  set name [$net getName]
+  if {[dict exists $::ratios $name $kind]} {
+    return [dict get $::ratios $name $kind]
+  }
+  if {![dict exists $::extracted $name $kind]} {
+    error "no extraction reading of net $name"
+  }
+  set estimate [expr {$kind eq "clock" ? [net_clock_slew $net] : [net_slew $net]}]
+  set extraction [dict get $::extracted $name $kind]
+  set value [expr {$estimate > 0.0 ? max(1.0, $extraction / $estimate) : 1.0}]
+  dict set ::ratios $name $kind $value
+  return $value
+}
+proc drive_of {name} {
+  regexp {x([0-9]+)(p([0-9]+))?} $name -> whole - fraction
+  return [expr {$fraction eq "" ? double($whole) : double("$whole.$fraction")}]
+}
+# whether the nets of a driver other than its clock net keep their limits, on the scaled
+# estimate; the worst clock-pin slew of the clock net on it
+proc scaled_clock_slew {net} {
+  return [expr {[net_clock_slew $net] * [ratio $net clock]}]
+}
+proc others_kept {nets net} {
+  foreach other $nets {
+    if {$other eq $net} continue
+    set name [$other getName]
+    set data [expr {[net_slew $other] * [ratio $other data]}]
+    if {$data > max($::data_slew_target, [dict get $::extracted $name data]) + 0.1} {
+      return 0
+    }
+    set clock [expr {[net_clock_slew $other] * [ratio $other clock]}]
+    if {$clock > max($::slew_target, [dict get $::extracted $name clock]) + 0.1} {
+      return 0
     }
   }
-  return $worst
+  return 1
 }
-proc net_clock_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
-    set worst [expr {max($worst, [typ_slew [sta_pin $iterm]])}]
-  }
-  return $worst
-}
-set slow_nets {}
-foreach pin [sta::all_registers -clock_pins] {
-  if {[typ_slew $pin] <= $slew_target} continue
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  set net [[$inst findITerm CLK] getNet]
-  dict set slow_nets [$net getName] $net
-}
-puts "clock nets with register clock pins over $slew_target ps at TT: [dict size $slow_nets]"
 set slew_fixes 0
 set slew_fixed {}
 dict for {name net} $slow_nets {
   set driver [[driver_of $net] getInst]
   set master [$driver getMaster]
-  set start [net_clock_slew $net]
-  if {![regexp {^(ICG|BUF)x([0-9]+)(f?)_ASAP7_75t_(R|L)$} [$master getName] -> kind drive suffix vt]} {
+  set start [dict get $extracted $name clock]
+  if {![regexp {^(ICG|BUF)x([0-9]+(?:p[0-9]+)?)(f|DC)?_ASAP7_75t_(R|L)$} [$master getName] -> kind drive suffix vt]} {
     puts [format "clock net %s: driver %s (%s) is not sized here, %.1f ps" $name [$driver getName] [$master getName] $start]
     continue
   }
-  # stronger masters of the same kind and threshold voltage
+  # stronger masters of the same kind and threshold voltage, the clock gates' DC forms too
   set candidates {}
   foreach lib [[ord::get_db] getLibs] {
     foreach other [$lib getMasters] {
-      if {[regexp "^${kind}x(\[0-9\]+)f?_ASAP7_75t_${vt}\$" [$other getName] -> other_drive]
-          && $other_drive > $drive} {
+      if {[regexp "^${kind}x\[0-9\]+(?:p\[0-9\]+)?(?:f|DC)?_ASAP7_75t_${vt}\$" [$other getName]]
+          && [drive_of [$other getName]] > [drive_of [$master getName]]} {
         lappend candidates $other
       }
     }
   }
-  # the centre of its registers
+  set candidates [lsort -command {apply {{a b} {
+    expr {[drive_of [$a getName]] < [drive_of [$b getName]] ? -1 : 1}
+  }}} $candidates]
+  # the centre of its registers, and halfway to it
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
@@ -429,32 +526,32 @@ dict for {name net} $slow_nets {
   set ys [lsort -integer $ys]
   set centre [list [lindex $xs [expr {[llength $xs] / 2}]] [lindex $ys [expr {[llength $ys] / 2}]]]
   set location [$driver getLocation]
-  set input_nets {}
-  foreach iterm [$driver getITerms] {
-    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-      lappend input_nets [$iterm getNet]
-    }
+  set halfway [list [expr {([lindex $location 0] + [lindex $centre 0]) / 2}] \
+    [expr {([lindex $location 1] + [lindex $centre 1]) / 2}]]
+  set nets [cell_nets $driver]
+  # the ratios, from the estimate of every net as it stands
+  estimate $nets
+  foreach other $nets {
+    ratio $other clock
+    ratio $other data
   }
-  set candidates [lsort -command {apply {{a b} {
-    regexp {x([0-9]+)} [$a getName] -> da
-    regexp {x([0-9]+)} [$b getName] -> db
-    expr {$da - $db}
-  }}} $candidates]
+  puts [format "clock net %s: %.1f ps at TT extracted, %.1f ps estimated (ratio %.2f)" $name $start \
+    [net_clock_slew $net] [ratio $net clock]]
   # the first trial, in order of drive and then of distance moved, that meets the target, or
   # else the one that lowers the slew most
   set best ""
   set best_slew [expr {$start - 0.5}]
   foreach candidate [concat [list $master] $candidates] {
-    foreach place [list $location $centre] {
+    foreach place [list $location $halfway $centre] {
       if {$candidate eq $master && $place eq $location} continue
       $driver swapMaster $candidate
       $driver setLocation {*}$place
-      estimate $input_nets
-      set slew [net_clock_slew $net]
-      set kept [timing_kept]
+      estimate $nets
+      set slew [scaled_clock_slew $net]
+      set kept [expr {[timing_kept] && [others_kept $nets $net]}]
       $driver swapMaster $master
       $driver setLocation {*}$location
-      estimate $input_nets
+      estimate $nets
       if {!$kept} continue
       if {$slew <= $slew_target} {
         set best [list $candidate $place $slew]
@@ -474,11 +571,13 @@ dict for {name net} $slow_nets {
   lassign $best candidate place slew
   $driver swapMaster $candidate
   $driver setLocation {*}$place
-  estimate $input_nets
+  estimate $nets
   incr slew_fixes
   lappend slew_fixed [$driver getName]
-  puts [format "clock net %s: %s %s -> %s%s, slew at TT %.1f -> %.1f ps" $name [$driver getName] \
-    [$master getName] [$candidate getName] [expr {$place eq $location ? "" : " at its registers' centre"}] $start $slew]
+  set where [expr {$place eq $location ? "" : ($place eq $centre ? " at its registers' centre" : " halfway to its registers' centre")}]
+  puts [format "clock net %s: %s %s -> %s%s, slew at TT %.1f -> %.1f ps (scaled estimate)%s" $name [$driver getName] \
+    [$master getName] [$candidate getName] $where $start $slew \
+    [expr {$slew > $slew_target ? ", over the target" : ""}]]
 }
 slacks "after the clock slew fixes"
 
@@ -629,20 +728,10 @@ dict for {name net} $touched {
 puts "clock fix: $port_moves port moves, $slew_fixes slew fixes, $edge_moves leaf buffers moved; $changed cells changed, [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_8_congestion.rpt
 
-estimate_parasitics -placement
-foreach corner {slow typ fast} {
-  read_spef -corner $corner $spef
-}
-estimate [dict values $touched]
-slacks "routed estimate"
-lassign [worst_port_excess] worst worst_name
-puts [format "port registers at the end: worst %.1f ps from the mean (%s)" $worst $worst_name]
-set worst_slew 0.0
-foreach pin [sta::all_registers -clock_pins] {
-  set worst_slew [expr {max($worst_slew, [typ_slew $pin])}]
-}
-puts [format "register clock-pin slew at TT at the end: %.1f ps" $worst_slew]
-
+# No closing timing is read here: after legalization and the incremental global route, the
+# first version's reading of hold in this session (-2.52 ps) disagreed with a fresh session's
+# reading of the same database (+8.12 ps). The final stage's report and sign-off's extraction
+# of the routed result judge it.
 set unguided {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
