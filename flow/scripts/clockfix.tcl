@@ -20,11 +20,9 @@
 #    that the delay buffers also drive, and the estimate of each net that a trial touched
 #    replaced its extraction for the trials after it.)
 #  - a clock net whose register clock pins read over slew_target at TT has its driver sized
-#    up within its kind (the clock gates' DC forms too), or moved halfway to or onto the
-#    centre of its registers, whichever meets the target with the least change, under the
-#    same timing condition, with the driver's other nets kept within 90% of the data slew
-#    limit and every net judged on its placement estimate scaled by its ratio of extraction
-#    to estimate.
+#    up in place within its kind (the clock gates' DC forms too) to the least drive that
+#    meets the target on the extraction, under the same timing condition, with the driver's
+#    other nets kept within 90% of the data slew limit.
 #  - a leaf buffer of drive 12 or more that stands within edge_reach of the end of its row
 #    beside an SRAM is moved edge_step into the row.
 # No cell is added or removed. Only the cells that the stage moves or resizes may move in
@@ -153,15 +151,17 @@ proc timing_kept {} {
 }
 
 # ---------------------------------------------------------------------------------------
-# Slew, read on the extraction before any net is estimated.
+# Slew, read on the extraction.
 #
-# A net's placement estimate reads less slew than its extraction: on full-11 the clock gate
-# that the first version of this stage sized and moved read 47.4 ps at TT on its estimate and
-# 64.2 ps in sign-off once routed, and its moves of 17 clock gates lengthened their test-enable
-# nets to 325.4 ps at FF against the 320 ps limit, which no trial read. So the worst slew of
-# every net that a driver change touches is read here on the extraction, and every trial reads
-# its estimate scaled by that net's ratio of extraction to estimate (one or more).
-set slew_target 52.0
+# Once the extraction is read, OpenSTA times every net on it: a placement estimate of a single
+# net (est::estimate_parasitic_net) changes nothing that is timed, and a moved cell keeps the
+# wires of its extraction. The first version of this stage moved 17 clock gates to their
+# registers' centre and judged the move on that reading: the worst such net read 47.4 ps at TT
+# there and 64.2 ps in sign-off once routed, and the moves lengthened the test-enable nets to
+# 325.4 ps at FF against the 320 ps limit. A master swapped in place is timed rightly on the
+# extraction (its pins' capacitance and drive are the new master's, its wires nearly the
+# same), so this stage only sizes, and reads the driver's other nets on the extraction too.
+set slew_target 50.0
 set data_slew_target [expr {0.9 * 320.0}]
 # a pin's worse slew of rise and fall at one corner
 proc pin_slew {pin corner} {
@@ -445,46 +445,23 @@ puts [format "port registers: %d moves, worst %.1f ps from the mean (%s)" $port_
 slacks "after the port moves"
 
 # ---------------------------------------------------------------------------------------
-# Clock-pin slew at TT: each clock net found above has its driver sized up within clock
-# gates or clock buffers of its threshold voltage, or moved halfway to or onto the centre
-# of its registers, whichever change is least and meets the target on the scaled estimate,
-# while every other net of the driver keeps its slew within data_slew_target (or within its
-# slew before, where that was over) and its clock pins within slew_target (or as before).
-# The ratio of each net's extraction to its estimate in place
-set ratios {}
-proc ratio {net kind} {
-  set name [$net getName]
-  if {[dict exists $::ratios $name $kind]} {
-    return [dict get $::ratios $name $kind]
-  }
-  if {![dict exists $::extracted $name $kind]} {
-    error "no extraction reading of net $name"
-  }
-  set estimate [expr {$kind eq "clock" ? [net_clock_slew $net] : [net_slew $net]}]
-  set extraction [dict get $::extracted $name $kind]
-  set value [expr {$estimate > 0.0 ? max(1.0, $extraction / $estimate) : 1.0}]
-  dict set ::ratios $name $kind $value
-  return $value
-}
+# Clock-pin slew at TT: each clock net found above has its driver sized up, in place, within
+# the clock gates or clock buffers of its threshold voltage (the clock gates' DC forms too),
+# to the least drive that meets slew_target on the extraction, while every other net of the
+# driver keeps its slew within data_slew_target (or within its slew before, where that was
+# over) and its clock pins within slew_target (or as before), under the timing margins.
 proc drive_of {name} {
   regexp {x([0-9]+)(p([0-9]+))?} $name -> whole - fraction
   return [expr {$fraction eq "" ? double($whole) : double("$whole.$fraction")}]
-}
-# whether the nets of a driver other than its clock net keep their limits, on the scaled
-# estimate; the worst clock-pin slew of the clock net on it
-proc scaled_clock_slew {net} {
-  return [expr {[net_clock_slew $net] * [ratio $net clock]}]
 }
 proc others_kept {nets net} {
   foreach other $nets {
     if {$other eq $net} continue
     set name [$other getName]
-    set data [expr {[net_slew $other] * [ratio $other data]}]
-    if {$data > max($::data_slew_target, [dict get $::extracted $name data]) + 0.1} {
+    if {[net_slew $other] > max($::data_slew_target, [dict get $::extracted $name data]) + 0.1} {
       return 0
     }
-    set clock [expr {[net_clock_slew $other] * [ratio $other clock]}]
-    if {$clock > max($::slew_target, [dict get $::extracted $name clock]) + 0.1} {
+    if {[net_clock_slew $other] > max($::slew_target, [dict get $::extracted $name clock]) + 0.1} {
       return 0
     }
   }
@@ -513,70 +490,35 @@ dict for {name net} $slow_nets {
   set candidates [lsort -command {apply {{a b} {
     expr {[drive_of [$a getName]] < [drive_of [$b getName]] ? -1 : 1}
   }}} $candidates]
-  # the centre of its registers, and halfway to it
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  set centre [list [lindex $xs [expr {[llength $xs] / 2}]] [lindex $ys [expr {[llength $ys] / 2}]]]
-  set location [$driver getLocation]
-  set halfway [list [expr {([lindex $location 0] + [lindex $centre 0]) / 2}] \
-    [expr {([lindex $location 1] + [lindex $centre 1]) / 2}]]
   set nets [cell_nets $driver]
-  # the ratios, from the estimate of every net as it stands
-  estimate $nets
-  foreach other $nets {
-    ratio $other clock
-    ratio $other data
-  }
-  puts [format "clock net %s: %.1f ps at TT extracted, %.1f ps estimated (ratio %.2f)" $name $start \
-    [net_clock_slew $net] [ratio $net clock]]
-  # the first trial, in order of drive and then of distance moved, that meets the target, or
-  # else the one that lowers the slew most
+  # the least drive that meets the target, or else the one that lowers the slew most
   set best ""
   set best_slew [expr {$start - 0.5}]
-  foreach candidate [concat [list $master] $candidates] {
-    foreach place [list $location $halfway $centre] {
-      if {$candidate eq $master && $place eq $location} continue
-      $driver swapMaster $candidate
-      $driver setLocation {*}$place
-      estimate $nets
-      set slew [scaled_clock_slew $net]
-      set kept [expr {[timing_kept] && [others_kept $nets $net]}]
-      $driver swapMaster $master
-      $driver setLocation {*}$location
-      estimate $nets
-      if {!$kept} continue
-      if {$slew <= $slew_target} {
-        set best [list $candidate $place $slew]
-        break
-      }
-      if {$slew < $best_slew} {
-        set best [list $candidate $place $slew]
-        set best_slew $slew
-      }
+  foreach candidate $candidates {
+    $driver swapMaster $candidate
+    set slew [net_clock_slew $net]
+    set kept [expr {[timing_kept] && [others_kept $nets $net]}]
+    $driver swapMaster $master
+    if {!$kept} continue
+    if {$slew <= $slew_target} {
+      set best [list $candidate $slew]
+      break
     }
-    if {$best ne "" && [lindex $best 2] <= $slew_target} break
+    if {$slew < $best_slew} {
+      set best [list $candidate $slew]
+      set best_slew $slew
+    }
   }
   if {$best eq ""} {
-    puts [format "clock net %s: no size or place of %s lowers its slew (%.1f ps)" $name [$driver getName] $start]
+    puts [format "clock net %s: no size of %s lowers its slew (%.1f ps)" $name [$driver getName] $start]
     continue
   }
-  lassign $best candidate place slew
+  lassign $best candidate slew
   $driver swapMaster $candidate
-  $driver setLocation {*}$place
-  estimate $nets
   incr slew_fixes
   lappend slew_fixed [$driver getName]
-  set where [expr {$place eq $location ? "" : ($place eq $centre ? " at its registers' centre" : " halfway to its registers' centre")}]
-  puts [format "clock net %s: %s %s -> %s%s, slew at TT %.1f -> %.1f ps (scaled estimate)%s" $name [$driver getName] \
-    [$master getName] [$candidate getName] $where $start $slew \
+  puts [format "clock net %s: %s %s -> %s, slew at TT %.1f -> %.1f ps%s" $name [$driver getName] \
+    [$master getName] [$candidate getName] $start $slew \
     [expr {$slew > $slew_target ? ", over the target" : ""}]]
 }
 slacks "after the clock slew fixes"
