@@ -974,14 +974,19 @@ sites of their rows beside an SRAM. The stage hangs a leaf buffer whose port
 registers stand over 40 ps from the mean at any corner from another clock
 buffer's net within 30 um, the one whose arrival with the leaf's own delay
 brings them nearest the mean, so that the branches that the balance built stay
-as they are; sizes up in its family, or moves to the centre of its registers, the
-driver of every clock net with a register clock pin over 55 ps at TT; and moves
-a leaf clock buffer of drive 12 or more that stands within 3 um of a row's end
-beside an SRAM 6 um into the row (trunk buffers stay, since a move of one changes
-its whole branch). Each move is kept only if setup keeps 5 ps and hold
-3 ps (or their values before the stage, if lower) on that extraction with the
-changed nets estimated. It adds and removes no cell, legalizes only the cells
-that it moves or sizes, and routes the changed nets again in a process of its
+as they are; sizes up in place, within the clock gates or clock buffers of its
+threshold voltage (the clock gates' DC forms too), the driver of every clock net
+with a register clock pin over 50 ps at TT, to the least drive that meets that
+target, with the driver's other nets kept within 90% of the 320 ps data slew
+limit (or their slew before); and moves a leaf clock buffer of drive 12 or more
+that stands within 3 um of a row's end beside an SRAM 6 um into the row (trunk
+buffers stay, since a move of one changes its whole branch). Each change is
+kept only if setup keeps 5 ps and hold 3 ps (or their values before the stage,
+if lower) on that extraction. Once the extraction is read, OpenSTA times a
+moved cell on its old wires and takes no placement estimate of a single net,
+so the stage moves no clock gate: a master swapped in place is timed rightly
+there. It adds and removes no cell, legalizes only the cells that it changes
+or moves, and routes the changed nets again in a process of its
 own (``5_9_clockroute``).
 
 

@@ -10,10 +10,10 @@ answered with a NACK and logged in a time-tagged fault log that software drains
 over APB. The block is ASAP7, one flat level with 21 SRAM macros, clocked at
 1.0 GHz at SS (0.63 V, 100 C).
 
-![layout of full-11, north up: SRAM macros outlined and named, bank 0 along the north edge and bank 1 along the south, pending buffer pairs in the middle band, standard cells coloured by unit](doc/images/layout.png)
+![layout of full-12, north up: SRAM macros outlined and named, bank 0 along the north edge and bank 1 along the south, pending buffer pairs in the middle band, standard cells coloured by unit](doc/images/layout.png)
 
-The picture is the base's final layout of the RTL of this commit (full-11 with
-its clock fix, runs/full-pass-11.rst) on the 218.79 x 327.25 um outline, drawn by `make picture`
+The picture is the base's final layout of the RTL of this commit (full-12 with
+its clock fix, runs/full-pass-12.rst) on the 218.79 x 327.25 um outline, drawn by `make picture`
 (scripts/layout_picture.py) from the DEF of its database, without wires or
 power grid. Each pixel takes the colour of the unit with the most cell area in
 it. The placement that full-6 to full-9 share has its density in
@@ -21,35 +21,35 @@ doc/images/placed.png and its global-route congestion map in
 doc/images/congestion.png, and doc/images/routed.png is full-6's routed layout
 with every wire, drawn by `make final` (flow/scripts/final.tcl).
 
-**The RTL of this commit is not signed yet.** Since both sign-offs below, two
-changes to the function of both revisions were made in rtl/: the ingress data
-queue counts as full when the next slot in turn is busy (commit dc9e4a9;
-interface, Sender status), so that a ready held at 0 for want of a slot always
-comes with sender status 2, and the two flops through which the APB side reads
-the core reset are not cleared by the APB reset (commit ef87d22; interface,
-Resets), so that an APB access refused with `apb_pslverr` 1 while the resets
-are released has had no effect. The base is laid out from this RTL by a new
-run from synthesis (full-11, runs/full-pass-11.rst). Its whole sign-off run
-(commit fd30a29) failed on two checks only: 28 port registers up to 97.0 ps
-from the mean clock at SS (limit 50), 22 register clock pins at up to 71.07 ps
-of slew at TT (limit 60) and 2.73% of static drop on VSS (limit 2.5%); setup
-(+11.37 ps), hold (+7.77 ps), DRC, LVS, equivalence and the rest passed. A
-clock fix stage on the routed layout (`5_8_clockfix`, spec, Flow) mends the
-three causes: three late port leaves hung from nearby tree nets (worst port
-register 97.0 to 46.5 ps on its own extraction), 19 clock gate drivers moved to
-their registers' centre or sized (worst clock-pin slew 54.7 ps at TT), and 37
-leaf buffers moved off the rows' ends beside the SRAMs, where the supply rail is
-fed from one side. The whole sign-off run of the base's layout with the clock fix (commit d473456) ended SIGNOFF FAIL on two items: clock-pin slew at TT still reached 64.21 ps on 23 pins (limit 60; the stage's placement estimate had read 54.7 ps), and the moved clock gates lengthened the test-mode nets to their `SE` pins, 7 of which read up to 325.4 ps of slew at FF (limit 320). The port registers (all corners) and the static drop now pass, and so do setup, hold and the other checks (runs/full-pass-11.rst). The delivered shift constraints now name the
-reference register that sign-off names (commit fd30a29), and the flat
-shift-mode hold check of the views passes (`make shift-hold` on the clock-fixed layout's views: +10.67 ps at SS, +11.35 ps at TT, +4.90 ps at FF, every one of the 19,824 scan data pins timed).
-The low-credit revision's ECO on full-11 before the clock fix (eco-3,
-runs/eco-3.rst: 124 cells, route clean, project checks pass) failed its whole
-run on the same base items and is to be laid out again on the fixed base; its
-new layout and sign-off are not made in this commit. Until then the signed
-verdicts and figures below are those of the RTL before both changes (RTL
-6e7987d, and the low-credit patches on it). Every ECO and repair stage in the
-tree is a stage of the new layouts, so no script is left over from the signed
-ones.
+**The RTL of this commit is not signed yet.** Since both sign-offs below, three
+changes were made in rtl/: the ingress data queue counts as full when the next
+slot in turn is busy (commit dc9e4a9; interface, Sender status), the two flops
+through which the APB side reads the core reset are not cleared by the APB
+reset (commit ef87d22; interface, Resets), and those two flops are the
+synchronizer wrapper `pru_sync_noclear` (`u_apb.u_core_down_sync`, commit
+0d993c8; specification, Units). The base is laid out from this RTL by a new
+run from synthesis (full-12, runs/full-pass-12.rst), with the clock fix stage
+mended (commit 3320a75): it sizes clock-net drivers in place and judges them on
+the routed layout's extraction, since a probe showed that once the extraction
+is read OpenSTA times a moved cell on its old wires; the earlier version's
+gate moves, judged that way, had left full-11 failing clock-pin slew at TT
+(64.21 ps) and the slew of 7 clock gates' `SE` pins (325.4 ps at FF). On
+full-12's final layout sign-off's timing and supply checks, run alone
+(`--only parasitics,slack,clocks,electrical` and `--only power,ir` at commit
+3320a75), read: parasitics, slack, electrical, power and ir pass; setup +3.82 ps
+at SS (a clock gate enable in the ingress), hold +6.86 ps at FF, static drop
+2.09% on VDD and 2.33% on VSS (limit 2.5%), power
+144.48 mW. The clocks check of that run (port registers and clock-pin slew) had not finished when the session landed and was stopped, so the mend of the two full-11 failures is not yet confirmed by sign-off. The project's own
+checks pass on it: `make shift-hold` on its views (+13.76 ps at SS, +10.56 ps
+at TT, +7.18 ps at FF, every one of the 19,824 scan data pins timed),
+`make check-final` (52.8%, SLVT 0%) and `make scan-shift` (17 chains,
+19,824 flops). **The whole sign-off run of
+full-12 was not made** in this session (it takes about 66 min, and the session
+had to land), nor is the low-credit revision laid out again on it; both are
+open items below. Until then the signed verdicts and figures below are those
+of the RTL before the three changes (RTL 6e7987d, and the low-credit patches
+on it). Every ECO and repair stage in the tree is a stage of the new layouts,
+so no script is left over from the signed ones.
 
 The base revision was **signed off** at the RTL before that change: the whole
 sign-off run of its final layout (commit c8dda6d, RTL 6e7987d, runs/lastfix-9.rst) ended **SIGNOFF
@@ -200,7 +200,7 @@ a SIGNOFF PASS from `signoff` counts as signed off.
 | `make ci` | the test command: lock, design, bench, coverage and mutants, the proofs, the flow through placement, the early constraint check, the floorplan and scan check, and the four-state reset simulation |
 | `make bench` | `signoff run signoff/pru.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis through scan stitching, with the placed design's checks |
-| `make final` | clock tree, global and detailed routing, fill, the routed layout as a database of its own (routed/), sign-off's extraction of it (`signoff --only parasitics`), the post-route repair on that extraction (`5_4_repair`: the extraction read before the constraints and every changed net estimated from its placement, rebuffer chains and the buffers below a setup miss's chain removed inside the incremental global route and that net buffered again for timing, slew, setup, hold in function and shift, slew again, setup and hold once more, legalized, routed globally again, and stopped if any net has neither a wire nor guides), its detailed route in a process of its own (`5_5_reroute`), the repaired layout as a database of its own (repaired/) and sign-off's extraction of it, the last-violation fix on that extraction (`5_6_lastfix`: each cell on the paths under a 20 ps setup margin tried in every drive and threshold of its family with every net keeping its extracted parasitics, no cell added or removed, clock-net cells left alone, and the extraction read again to show the slack unchanged), its detailed route (`5_7_lastroute`), the clock fix on its own extraction of that layout (`5_8_clockfix`: a leaf whose port registers stand over 40 ps from the mean clock hung from a nearby tree net that brings them to it, the driver of a clock net with a register clock pin over 55 ps of slew at TT sized up or moved to its registers' centre, a leaf clock buffer at a row's end beside an SRAM moved 6 um into the row, each kept only under the timing margins), its detailed route (`5_9_clockroute`), and the final database, netlist and GDS. Each detailed route needs about 40 GB, so nothing else heavy may run beside it |
+| `make final` | clock tree, global and detailed routing, fill, the routed layout as a database of its own (routed/), sign-off's extraction of it (`signoff --only parasitics`), the post-route repair on that extraction (`5_4_repair`: the extraction read before the constraints and every changed net estimated from its placement, rebuffer chains and the buffers below a setup miss's chain removed inside the incremental global route and that net buffered again for timing, slew, setup, hold in function and shift, slew again, setup and hold once more, legalized, routed globally again, and stopped if any net has neither a wire nor guides), its detailed route in a process of its own (`5_5_reroute`), the repaired layout as a database of its own (repaired/) and sign-off's extraction of it, the last-violation fix on that extraction (`5_6_lastfix`: each cell on the paths under a 20 ps setup margin tried in every drive and threshold of its family with every net keeping its extracted parasitics, no cell added or removed, clock-net cells left alone, and the extraction read again to show the slack unchanged), its detailed route (`5_7_lastroute`), the clock fix on its own extraction of that layout (`5_8_clockfix`: a leaf whose port registers stand over 40 ps from the mean clock hung from a nearby tree net that brings them to it, the driver of a clock net with a register clock pin over 50 ps of slew at TT sized up in place on that extraction, a leaf clock buffer at a row's end beside an SRAM moved 6 um into the row, each kept only under the timing margins), its detailed route (`5_9_clockroute`), and the final database, netlist and GDS. Each detailed route needs about 40 GB, so nothing else heavy may run beside it |
 | `make views` | the hand-off views of the variant's final layout in its results folder, under views/: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of each mode. The layout is taken as it stands, and `make final views` rebuilds it first |
 | `make shift-hold`, `make shift-hold-tests` | the flat shift-mode hold check of the views in OpenSTA at SS, TT and FF (netlist, SPEF and the delivered shift constraints, with no layout database): every scan data pin timed for hold, those behind clock gates too, and none missing; and the check on two damaged copies of the shift constraints, which it must fail. `make eco-shift-hold` runs both on the low-credit revision's views |
 | `make signoff` | everything from a clean checkout to GDS for both revisions (the base's `make final`, then the low-credit revision's `make eco-synth eco-final`, each detailed route alone on the machine), then the two whole sign-off runs (`signoff/pru.toml` and `signoff/pru_eco.toml`, 6 cores each) side by side with the project's checks (floorplan, utilization and SLVT share, scan shift, and the views with their flat shift-mode hold check of both layouts, four-state, proofs). Each part logs to build/signoff-logs/, and the target fails if any part fails or leaves no result |
@@ -231,17 +231,32 @@ over the 20 minutes aimed at, bound by timing-driven global placement (about
 
 ## Open items
 
-- The low-credit revision is not signed at the RTL of this commit. Its ECO on
-  full-11 before the clock fix (eco-3) failed its whole run on the base's clock
-  and supply items (runs/eco-3.rst); it is to be laid out again on the base's
-  final layout with the clock fix (`make FLOW_VARIANT=base eco-synth eco-final`,
-  about 55 min with the route alone on the machine) and signed.
-- The base is not signed at the RTL of this commit: the whole run of its layout with the clock fix failed on clock-pin slew at TT (64.21 ps, 23 pins behind egress and ingress clock gate copies, limit 60) and on the slew of 7 clock gates' `SE` pins at FF (325.4 ps, limit 320), with everything else passing (runs/full-pass-11.rst). The clock fix judged clock slew on placement estimates of the nets it changed, which read 47.4 ps where the routed layout reads 64.2 ps on the same net, and it did not check the slew of the input nets of the clock gates that it moved. Its next version is to judge slew on the routed extraction or with a margin that covers the step, and to hold the data slew limit on every net that a move lengthens; the base then goes through the clock fix, its route and a whole sign-off run again (about 2 h), and the low-credit revision after it.
-- The clock fix's own closing timing, in its session, read hold -2.52 ps after
-  legalization and global route, where a fresh session on its output database
-  with the same extraction read +8.12 ps (runs/full-pass-11.rst); the stage's
-  in-session reading is not to be trusted as it stands and is to be mended. The
-  whole sign-off run decides.
+- The base is not signed at the RTL of this commit. Its layout full-12
+  (runs/full-pass-12.rst, final database of the flow at commit 3320a75) passed
+  sign-off's parasitics, slack, electrical, power and ir run alone, and
+  its clocks check did not finish before the session landed and was stopped; its whole sign-off run (`signoff run signoff/pru.toml -D
+  variant=base`, about 66 min) is not made. The last finished layouts of each
+  revision before it are full-11 with its clock fix (commit d473456; whole run
+  SIGNOFF FAIL on clock-pin slew and `SE` pin slew) and eco-3 (commit 27db8c0;
+  whole run SIGNOFF FAIL on the base's clock and supply items); the last signed
+  ones are commit c8dda6d (base) and commit 59a9c5b (low-credit revision), of
+  RTL 6e7987d, whose views' shift file leaves the scan flops behind clock gates
+  untimed in OpenSTA.
+- The low-credit revision is not signed at the RTL of this commit. It is to be
+  laid out again on full-12's final layout (`make FLOW_VARIANT=base eco-synth
+  eco-final`, about 55 min with the route alone on the machine), then its
+  project checks, `make eco-shift-hold` and its whole sign-off run.
+- The clock fix's port-leaf step judges a leaf hung from another tree net on the
+  extraction, where the leaf's input pin on its new net carries no wire and the
+  net it left keeps its old wires (OpenSTA takes no placement estimate of a
+  single net once the extraction is read). On full-12 no leaf was re-hung; on
+  full-11 three were, and sign-off then read the port registers at 46.5 ps
+  (limit 50). The step is to be judged on the routed result only.
+- The post-route stages' own readings disagree with sign-off's by a few ps:
+  the clock fix read setup +4.41 ps on its extraction before its changes, and
+  sign-off reads +3.82 ps at SS on the final layout, at a clock gate enable
+  (`u_ingress1.g_slot[2].u_beat2_gate.u_icg_copy18/ENA`) whose gate the stage
+  did not size.
 - full-10 (runs/full-pass-10.rst) and its ECO eco-2 (runs/eco-2.rst), laid out
   from the RTL of commit dc9e4a9, are not signed, since the RTL changed after
   them.
