@@ -8,7 +8,7 @@ commit 0d993c8). The RTL also holds the data queue's full condition of commit dc
 the APB reset mend of commit ef87d22, and the flow the shift constraints of commit 0246e7a
 and the views of commit fd30a29. ``make FLOW_VARIANT=base lastroute`` at the default thread
 counts (8, detailed route 10), started at 00:42; then ``make FLOW_VARIANT=base final`` with
-the clock fix of commit 3320a75. Before the wrapper's layout, the bench (``signoff run
+the clock fix of commit fa463ce. Before the wrapper's layout, the bench (``signoff run
 signoff/pru.toml --only lock,design,bench``: 16 of 16 runs, the refused-write sweep of the
 reset release among them) and ``make four-state`` (2,874 samples) passed on it.
 
@@ -75,7 +75,7 @@ net that a trial changes is not seen. That is how the first clock fix on full-11
 moves of 17 clock gates (47.4 ps read, 64.2 ps at sign-off) and missed the longer
 test-enable nets. The run was stopped in its detailed route (04:47), and the stage was
 changed to size clock-net drivers in place only, judged on the extraction, where a master
-swap is timed with its own pins and drive (commit 3320a75).
+swap is timed with its own pins and drive (commit fa463ce).
 
 That version (05:13 to 05:18), on its own extraction of the last route's layout: setup
 +4.41 ps and hold +7.11 ps before; port registers at most 42.2 ps from the mean clock (5,422

@@ -29,14 +29,14 @@ reset (commit ef87d22; interface, Resets), and those two flops are the
 synchronizer wrapper `pru_sync_noclear` (`u_apb.u_core_down_sync`, commit
 0d993c8; specification, Units). The base is laid out from this RTL by a new
 run from synthesis (full-12, runs/full-pass-12.rst), with the clock fix stage
-mended (commit 3320a75): it sizes clock-net drivers in place and judges them on
+mended (commit fa463ce): it sizes clock-net drivers in place and judges them on
 the routed layout's extraction, since a probe showed that once the extraction
 is read OpenSTA times a moved cell on its old wires; the earlier version's
 gate moves, judged that way, had left full-11 failing clock-pin slew at TT
 (64.21 ps) and the slew of 7 clock gates' `SE` pins (325.4 ps at FF). On
 full-12's final layout sign-off's timing and supply checks, run alone
 (`--only parasitics,slack,clocks,electrical` and `--only power,ir` at commit
-3320a75), read: parasitics, slack, electrical, power and ir pass; setup +3.82 ps
+fa463ce), read: parasitics, slack, electrical, power and ir pass; setup +3.82 ps
 at SS (a clock gate enable in the ingress), hold +6.86 ps at FF, static drop
 2.09% on VDD and 2.33% on VSS (limit 2.5%), power
 144.48 mW. The clocks check of that run (port registers and clock-pin slew) had not finished when the session landed and was stopped, so the mend of the two full-11 failures is not yet confirmed by sign-off. The project's own
@@ -232,7 +232,7 @@ over the 20 minutes aimed at, bound by timing-driven global placement (about
 ## Open items
 
 - The base is not signed at the RTL of this commit. Its layout full-12
-  (runs/full-pass-12.rst, final database of the flow at commit 3320a75) passed
+  (runs/full-pass-12.rst, final database of the flow at commit fa463ce) passed
   sign-off's parasitics, slack, electrical, power and ir run alone, and
   its clocks check did not finish before the session landed and was stopped; its whole sign-off run (`signoff run signoff/pru.toml -D
   variant=base`, about 66 min) is not made. The last finished layouts of each
