@@ -1278,9 +1278,16 @@ from there, so it does not depend on the base's gate names.
    * - Record kind
      - The register of kind bit 1 takes its old input AND NOT the warning.
    * - Kind 0 made kind 6
-     - The gates that make ``queue_out[62:61]`` feed an OR with the NOR of
-       bits 62 to 60, for the log macro's write data and the head register's
-       bypass alike. Bit 63 is tied low, which the edit checks.
+     - Each use of ``queue_out`` is changed where it is taken, since the
+       synthesis need not make it once for both (the base's head register
+       bit 61 has a select of its own). The log macro's write data pins of
+       bits 62:61 take their old nets OR the NOR of bits 62 to 60. The head
+       register's next state of bits 62:61 is its old one OR that NOR while
+       the register loads ``queue_out``: a bypass (log count 0, queue count
+       not 0) with the core reset released and no pop of a valid head, made
+       from the registers' inverted outputs (an AND5 and three AND4s, two
+       NOR2s) and fed to an AO21 at each register. Bit 63 is tied low, which
+       the edit checks.
    * - ``ID`` bit 0
      - The APB return register of data bit 0 takes its old input OR a read
        of ``ID``, which is a busy command with address 0 and no write. The
@@ -1314,6 +1321,11 @@ added               61      59      3          2    125
 spares reconnected  0       6       0          0    6
 moved               0       0       0          0    0
 ==================  ======  ======  =========  ===  =====
+
+The fault log's part has grown since full-9 by the head register's next-state
+term (eight cells): on the global-route database of the base of RTL 0d993c8
+the edit adds 137 cells, against 129 before that term
+(runs/eco-trial-grt12.rst).
 
 The specification's limit of 150 applies to the cells added and moved, which
 ``signoff/pru_eco.toml`` bounds as the goal ``eco_instances``. Its

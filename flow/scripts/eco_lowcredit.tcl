@@ -676,12 +676,17 @@ proc low_credit_bank {bank} {
   $kind_pin connect $kind_new
 }
 
-# The log turns a record of kind 0 into kind 6 at the head of its queue, on the macro's write
-# data and the head register's bypass alike. Kind bit 3 (queue_out[63]) is constant 0 here. The
-# values before the change are taken from the gates that make them, since the buffers and
-# inverters after those move to the new values.
+# The log turns a record of kind 0 into kind 6 at the head of its queue (queue_out), which goes
+# to the macro's write data and, on a bypass, to the head register. Kind bit 3 (queue_out[63])
+# is constant 0 here. The synthesis need not make queue_out once for both uses (the base's head
+# register bit 61 has a select of its own, which no net of wd_in[61] reaches), so each use is
+# changed where it is taken: the macro's write data pins take new values made from the nets
+# they had, which carry queue_out, and the head register's next state of bits 61 and 62 is
+# ORed with the kind-0 test in the case in which it loads queue_out. This holds whatever form
+# the base gives the head register's select.
 proc low_credit_log {} {
-  set macro [[ord::get_db_block] findInst u_fault_log.u_log.u_macro]
+  set block [ord::get_db_block]
+  set macro [$block findInst u_fault_log.u_log.u_macro]
   if {$macro eq "NULL"} {
     error "no fault log macro"
   }
@@ -691,27 +696,52 @@ proc low_credit_log {} {
     error "record kind bit 3 is not tied low"
   }
   foreach bit {60 61 62} {
-    lassign [source_of [[$macro findITerm "wd_in\[$bit\]"] getNet]] root($bit) inverted($bit)
-    set loads($bit) {}
-    foreach iterm [$root($bit) getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads($bit) $iterm
-      }
+    set pin($bit) [$macro findITerm "wd_in\[$bit\]"]
+    set kind($bit) [$pin($bit) getNet]
+    if {$kind($bit) eq "NULL"} {
+      error "wd_in\[$bit\] of the log macro is not connected"
     }
-    set kind($bit) [polarity log $root($bit) $inverted($bit) 0 queue_out_$bit none]
   }
   set zero [gate log nor3 kind_zero [list $kind(60) $kind(61) $kind(62)]]
   foreach bit {61 62} {
-    if {$inverted($bit)} {
-      set new [gate log nor2 kind_$bit [list $kind($bit) $zero]]
-    } else {
-      set new [gate log or2 kind_$bit [list $root($bit) $zero]]
-    }
-    foreach iterm $loads($bit) {
-      $iterm disconnect
-      $iterm connect $new
-    }
-    puts "  [llength $loads($bit)] loads of [$root($bit) getName] to [$new getName]"
+    set new [gate log or2 kind_$bit [list $kind($bit) $zero]]
+    $pin($bit) disconnect
+    $pin($bit) connect $new
+    puts "  u_fault_log.u_log.u_macro/wd_in\[$bit\] from [$kind($bit) getName] to [$new getName]"
+  }
+
+  # The head register loads queue_out when the reset is released, no pop of a valid head
+  # comes, the log holds no record and the queue holds one (a log that is empty makes no read,
+  # so its write is the bypass). The registers' inverted outputs are taken, which the base's
+  # flip-flops give.
+  set log_zero {}
+  for {set bit 0} {$bit < 9} {incr bit} {
+    lappend log_zero [value log "u_fault_log.log_count\[$bit\]" 1]
+  }
+  set queue_zero {}
+  for {set bit 0} {$bit < 4} {incr bit} {
+    lappend queue_zero [value log "u_fault_log.queue_count\[$bit\]" 1]
+  }
+  set log_empty_low [gate log and5 log_empty_low [lrange $log_zero 0 4]]
+  set log_empty_high [gate log and4 log_empty_high [lrange $log_zero 5 8]]
+  set queue_empty [gate log and4 queue_empty $queue_zero]
+  set pop [gate log nor2 head_pop [list [value log u_apb.pop_pulse 1] [value log u_fault_log.head_valid 1]]]
+  set queue_kept [gate log nor2 queue_kept [list $queue_empty $pop]]
+  set head_register [register "u_fault_log.head_record\[61\]"]
+  lassign [$head_register getLocation] head_x head_y
+  lassign [nearest_copy u_core_rst_sync.stage2 0 $head_x $head_y] reset_done distance
+  if {$reset_done eq ""} {
+    set reset_done [value log u_core_rst_sync.stage2 0 tree]
+  }
+  set bypass [gate log and4 head_bypass [list $log_empty_low $log_empty_high $queue_kept $reset_done]]
+  foreach bit {61 62} {
+    set register [register "u_fault_log.head_record\[$bit\]"]
+    set data_pin [$register findITerm D]
+    set data_old [$data_pin getNet]
+    set data_new [gate log ao21 head_kind_$bit [list $bypass $zero $data_old]]
+    $data_pin disconnect
+    $data_pin connect $data_new
+    puts "  [$register getName]/D from [$data_old getName] to [$data_new getName]"
   }
 }
 
