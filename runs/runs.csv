@@ -72,3 +72,5 @@ full-11,ef87d22,16,whole sign-off FAIL at commit fd30a29 (clocks: port registers
 eco-3,ef87d22 + eco patch,16,project checks pass; whole sign-off FAIL at commit fd30a29 on the base items (clocks and ir),10.80,,7.35,0,0,93366,,52.8,eco-3.rst
 full-11 clock fix,ef87d22,16,clock fix (59 cells) and route clean in 32 min 17 s; whole sign-off FAIL at commit d473456 (clock-pin slew 64.21 ps at TT on 23 pins; SE pin slew 325.4 ps at FF on 7 pins); port registers 46.5 ps and drop 2.30% pass,11.25,,4.90,0,0,93242,37118,52.7,full-pass-11.rst
 full-12,0d993c8,16,"clock fix (commit fa463ce: 152 gates sized in place, 22 leaf buffers moved) and route clean in 28 min 10 s; sign-off parasitics slack electrical power ir pass run alone (drop 2.09%/2.33%); clocks check stopped unfinished; whole run not made; shift-hold check-final scan-shift pass",3.82,,6.86,0,0,93433,,52.8,full-pass-12.rst
+eco-trial-grt12,0d993c8 + eco patch,16,"ECO stage alone on full-12's global-route database: stage of commit 42adcf6 gives eco_instances 129 and fails equiv (head_record[61]) and gatesim (3 tests), stage of commit 2290cdc gives 137 and passes equiv 6/6 and gatesim 24/24",,,,,,,,,eco-trial-grt12.rst
+eco-4,0d993c8 + eco patch,16,"ECO stage of commit 2290cdc on full-12 rebuilt: 137 cells added, none moved, no slew violation; equiv 6/6 and gatesim 24/24 pass on its netlist run alone; detailed route stopped unfinished",,,,,,,,,eco-4.rst

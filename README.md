@@ -43,10 +43,18 @@ at SS (a clock gate enable in the ingress), hold +6.86 ps at FF, static drop
 checks pass on it: `make shift-hold` on its views (+13.76 ps at SS, +10.56 ps
 at TT, +7.18 ps at FF, every one of the 19,824 scan data pins timed),
 `make check-final` (52.8%, SLVT 0%) and `make scan-shift` (17 chains,
-19,824 flops). **The whole sign-off run of
-full-12 was not made** in this session (it takes about 66 min, and the session
-had to land), nor is the low-credit revision laid out again on it; both are
-open items below. Until then the signed verdicts and figures below are those
+19,824 flops). **No whole sign-off run of full-12 has been made here** (it
+takes about 66 min). The low-credit revision's ECO on full-12's final layout
+(eco-4, runs/eco-4.rst, ECO stage of commit 2290cdc) adds 137 cells and moves
+none (`eco_instances` 137, limit 150). The stage changes the kind of a
+low-credit record at each use of the log queue's head, the log macro's write
+data and the head register's next state, whatever form the synthesis gives
+them. Sign-off's equiv (6 of 6 items) and gatesim (24 of 24) pass on the
+stage's netlist, run alone (`--only equiv,gatesim`). Its detailed route,
+threshold fix and final database are not finished here, and its project
+checks, `make eco-shift-hold` and whole sign-off run are not made; runs/signoff.csv
+still records `eco_instances` 124 (eco-3), so sign-off's record check fails on
+137 until a run with `--record` renews it. Both are open items below. Until then the signed verdicts and figures below are those
 of the RTL before the three changes (RTL 6e7987d, and the low-credit patches
 on it). Every ECO and repair stage in the tree is a stage of the new layouts,
 so no script is left over from the signed ones.
@@ -242,10 +250,14 @@ over the 20 minutes aimed at, bound by timing-driven global placement (about
   ones are commit c8dda6d (base) and commit 59a9c5b (low-credit revision), of
   RTL 6e7987d, whose views' shift file leaves the scan flops behind clock gates
   untimed in OpenSTA.
-- The low-credit revision is not signed at the RTL of this commit. It is to be
-  laid out again on full-12's final layout (`make FLOW_VARIANT=base eco-synth
-  eco-final`, about 55 min with the route alone on the machine), then its
-  project checks, `make eco-shift-hold` and its whole sign-off run.
+- The low-credit revision is not signed at the RTL of this commit. Its ECO on
+  full-12's final layout (eco-4, runs/eco-4.rst) passes sign-off's equiv and
+  gatesim on the ECO stage's netlist, run alone. Its detailed route, threshold fix
+  and final database (`make FLOW_VARIANT=base eco-final`, about 55 min with the
+  route alone on the machine) are not finished here; then its project checks,
+  `make eco-shift-hold` and its whole sign-off run with `--record`, since
+  runs/signoff.csv still records `eco_instances` 124 (eco-3) and the record
+  check fails on 137 until it is renewed.
 - The clock fix's port-leaf step judges a leaf hung from another tree net on the
   extraction, where the leaf's input pin on its new net carries no wire and the
   net it left keeps its old wires (OpenSTA takes no placement estimate of a
