@@ -52,9 +52,40 @@ The stage's netlist, copied to a variant of its own (``ecoreal``) and judged by 
 The detailed route, the threshold fix and the final database follow
 (``make FLOW_VARIANT=base eco-final``).
 
+Route, threshold fix and final database
+---------------------------------------
+
+``make FLOW_VARIANT=base eco-final``: the detailed route was clean at 07:14
+(``router violations: 0``, elapsed 30 min 13 s, peak 40,272 MB); sign-off extracted the routed
+layout (``--only parasitics``, 680 s); the threshold fix swapped 9 cells::
+
+    worst slack max -24.60
+    ...
+    threshold fix: 9 swaps, shortfall under 10 ps 5.06 ps
+    worst slack max 6.62
+    worst slack min 6.67
+
+and the final database, netlist and GDS were written at 07:32.
+
+Sign-off on the final layout, run alone
+(``signoff run signoff/pru_eco.toml --only frozen,goals,equiv,gatesim,record --record -j 10``)::
+
+    PASS  equiv        6 of 6 items passed, 157 s
+    PASS  frozen       6 of 6 items passed, 267 s
+    PASS  gatesim      24 of 24 items passed, 328 s
+    ERROR goals        1 of 4 items passed, 0 s
+            error bench_throughput_gbps: this run measured no figure bench_throughput_gbps; ...
+            error bench_hit_latency_cycles: this run measured no figure bench_hit_latency_cycles; ...
+            error die_area_um2: this run measured no figure die_area_um2; ...
+    N/A   record       1 figures were written to runs/signoff.csv, not compared
+    figures: eco_instances=137
+
+The goals check errs on the three figures that the bench and placement checks measure, which
+this run left out; its fourth goal, ``eco_instances`` 137 against 150, passed, and the run
+renewed that figure in runs/signoff.csv (124 before, eco-3's).
+
 Status
 ------
 
-The detailed route was running (first iteration at 80% after 11 min 19 s, 39.1 GB) when the
-session had to land, and it was stopped; the threshold fix, the final database, the project
-checks and the whole sign-off run are not made.
+The project checks of the ECO layout (``make -k FLOW_VARIANT=base eco-check-final
+eco-scan-shift eco-views eco-shift-hold``) and its whole sign-off run are not made.

@@ -21,7 +21,7 @@ pru_eco,bench_throughput_gbps,64
 pru_eco,cell_area_um2,15842.7
 pru_eco,core_area_um2,70392.8
 pru_eco,die_area_um2,71599
-pru_eco,eco_instances,124
+pru_eco,eco_instances,137
 pru_eco,excepted_endpoints,340
 pru_eco,exceptions,9
 pru_eco,hold_slack_ns,0.007346

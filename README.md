@@ -50,11 +50,15 @@ none (`eco_instances` 137, limit 150). The stage changes the kind of a
 low-credit record at each use of the log queue's head, the log macro's write
 data and the head register's next state, whatever form the synthesis gives
 them. Sign-off's equiv (6 of 6 items) and gatesim (24 of 24) pass on the
-stage's netlist, run alone (`--only equiv,gatesim`). Its detailed route,
-threshold fix and final database are not finished here, and its project
-checks, `make eco-shift-hold` and whole sign-off run are not made; runs/signoff.csv
-still records `eco_instances` 124 (eco-3), so sign-off's record check fails on
-137 until a run with `--record` renews it. Both are open items below. Until then the signed verdicts and figures below are those
+stage's netlist, run alone (`--only equiv,gatesim`). Its detailed route is
+clean (30 min 13 s, peak 40.3 GB); the threshold fix swapped 9 cells between
+RVT and LVT, from -24.60 ps to +6.62 ps setup on its extraction. On the final
+layout sign-off's equiv (6 of 6), frozen (6 of 6) and gatesim (24 of 24) pass
+run alone (`--only frozen,goals,equiv,gatesim,record --record`, whose goals
+check errs on the figures that only the whole run measures), and that run
+recorded `eco_instances` 137 in runs/signoff.csv. Its project checks,
+`make eco-shift-hold` and its whole sign-off run are not made. Both are open
+items below. Until then the signed verdicts and figures below are those
 of the RTL before the three changes (RTL 6e7987d, and the low-credit patches
 on it). Every ECO and repair stage in the tree is a stage of the new layouts,
 so no script is left over from the signed ones.
@@ -252,12 +256,12 @@ over the 20 minutes aimed at, bound by timing-driven global placement (about
   untimed in OpenSTA.
 - The low-credit revision is not signed at the RTL of this commit. Its ECO on
   full-12's final layout (eco-4, runs/eco-4.rst) passes sign-off's equiv and
-  gatesim on the ECO stage's netlist, run alone. Its detailed route, threshold fix
-  and final database (`make FLOW_VARIANT=base eco-final`, about 55 min with the
-  route alone on the machine) are not finished here; then its project checks,
-  `make eco-shift-hold` and its whole sign-off run with `--record`, since
-  runs/signoff.csv still records `eco_instances` 124 (eco-3) and the record
-  check fails on 137 until it is renewed.
+  gatesim on the ECO stage's netlist, run alone, and its final layout
+  (`make FLOW_VARIANT=base eco-final`, 53 min from the ECO stage to the final
+  database) passes equiv, frozen and gatesim run alone. Its project checks
+  (`make -k FLOW_VARIANT=base eco-check-final eco-scan-shift eco-views
+  eco-shift-hold`) and its whole sign-off run (`signoff run
+  signoff/pru_eco.toml`, about 90 min) are not made.
 - The clock fix's port-leaf step judges a leaf hung from another tree net on the
   extraction, where the leaf's input pin on its new net carries no wire and the
   net it left keeps its old wires (OpenSTA takes no placement estimate of a
