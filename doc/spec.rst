@@ -1323,9 +1323,9 @@ moved               0       0       0          0    0
 ==================  ======  ======  =========  ===  =====
 
 The fault log's part has grown since full-9 by the head register's next-state
-term (eight cells): on the global-route database of the base of RTL 0d993c8
-the edit adds 137 cells, against 129 before that term
-(runs/eco-trial-grt12.rst).
+term (eight cells): on full-12's final layout (RTL 0d993c8) the edit adds
+137 cells and takes no spare (runs/eco-4.rst); without that term it adds 129
+on the same base's global-route database (runs/eco-trial-grt12.rst).
 
 The specification's limit of 150 applies to the cells added and moved, which
 ``signoff/pru_eco.toml`` bounds as the goal ``eco_instances``. Its
