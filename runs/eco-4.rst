@@ -84,6 +84,12 @@ The goals check errs on the three figures that the bench and placement checks me
 this run left out; its fourth goal, ``eco_instances`` 137 against 150, passed, and the run
 renewed that figure in runs/signoff.csv (124 before, eco-3's).
 
+Timing, run alone beside it (``--only parasitics,slack -j 4``)::
+
+    PASS  parasitics   3 of 3 items passed, 722 s
+    PASS  slack        48 of 48 items passed, 723 s
+    figures: period_ns=1 setup_slack_ns=0.00523 hold_slack_ns=0.006922
+
 Status
 ------
 

@@ -73,4 +73,4 @@ eco-3,ef87d22 + eco patch,16,project checks pass; whole sign-off FAIL at commit 
 full-11 clock fix,ef87d22,16,clock fix (59 cells) and route clean in 32 min 17 s; whole sign-off FAIL at commit d473456 (clock-pin slew 64.21 ps at TT on 23 pins; SE pin slew 325.4 ps at FF on 7 pins); port registers 46.5 ps and drop 2.30% pass,11.25,,4.90,0,0,93242,37118,52.7,full-pass-11.rst
 full-12,0d993c8,16,"clock fix (commit fa463ce: 152 gates sized in place, 22 leaf buffers moved) and route clean in 28 min 10 s; sign-off parasitics slack electrical power ir pass run alone (drop 2.09%/2.33%); clocks check stopped unfinished; whole run not made; shift-hold check-final scan-shift pass",3.82,,6.86,0,0,93433,,52.8,full-pass-12.rst
 eco-trial-grt12,0d993c8 + eco patch,16,"ECO stage alone on full-12's global-route database: stage of commit 42adcf6 gives eco_instances 129 and fails equiv (head_record[61]) and gatesim (3 tests), stage of commit 2290cdc gives 137 and passes equiv 6/6 and gatesim 24/24",,,,,,,,,eco-trial-grt12.rst
-eco-4,0d993c8 + eco patch,16,"ECO stage of commit 2290cdc on full-12 rebuilt: 137 cells added, none moved; route clean in 30 min 13 s; threshold fix 9 swaps; equiv 6/6, frozen 6/6, gatesim 24/24 pass on the final layout run alone; whole sign-off and project checks not made",6.62,,6.67,0,0,,,,eco-4.rst
+eco-4,0d993c8 + eco patch,16,"ECO stage of commit 2290cdc on full-12 rebuilt: 137 cells added, none moved; route clean in 30 min 13 s; threshold fix 9 swaps; equiv 6/6, frozen 6/6, gatesim 24/24, parasitics and slack pass on the final layout run alone; whole sign-off and project checks not made",5.23,,6.92,0,0,,,,eco-4.rst

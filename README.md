@@ -56,7 +56,8 @@ RVT and LVT, from -24.60 ps to +6.62 ps setup on its extraction. On the final
 layout sign-off's equiv (6 of 6), frozen (6 of 6) and gatesim (24 of 24) pass
 run alone (`--only frozen,goals,equiv,gatesim,record --record`, whose goals
 check errs on the figures that only the whole run measures), and that run
-recorded `eco_instances` 137 in runs/signoff.csv. Its project checks,
+recorded `eco_instances` 137 in runs/signoff.csv; parasitics and slack pass
+run alone too (setup +5.23 ps, hold +6.92 ps). Its project checks,
 `make eco-shift-hold` and its whole sign-off run are not made. Both are open
 items below. Until then the signed verdicts and figures below are those
 of the RTL before the three changes (RTL 6e7987d, and the low-credit patches
@@ -258,7 +259,7 @@ over the 20 minutes aimed at, bound by timing-driven global placement (about
   full-12's final layout (eco-4, runs/eco-4.rst) passes sign-off's equiv and
   gatesim on the ECO stage's netlist, run alone, and its final layout
   (`make FLOW_VARIANT=base eco-final`, 53 min from the ECO stage to the final
-  database) passes equiv, frozen and gatesim run alone. Its project checks
+  database) passes equiv, frozen, gatesim, parasitics and slack run alone. Its project checks
   (`make -k FLOW_VARIANT=base eco-check-final eco-scan-shift eco-views
   eco-shift-hold`) and its whole sign-off run (`signoff run
   signoff/pru_eco.toml`, about 90 min) are not made.
