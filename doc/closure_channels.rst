@@ -313,9 +313,9 @@ The congestion, pin access and router figures of full-6 are not yet recorded.
 Pin access in the ECO route
 ---------------------------
 
-The low-credit revision's ECO adds 125 cells to the signed base layout and
+The low-credit revision's ECO adds its cells to the base's final layout and
 routes its changed nets again in a detailed route of their own
-(flow/scripts/eco_route.tcl). Its first run stopped at 70% of the router's
+(flow/scripts/eco_route.tcl). Its first run, on full-9's layout, stopped at 70% of the router's
 first iteration, after 23 minutes::
 
     [ERROR DRT-1231] Pin u_ctx_b1_m2.u_macro/wd_in[74] does not have access point

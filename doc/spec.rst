@@ -1014,8 +1014,8 @@ Size
 ~~~~
 
 With ``MISS_ENTRIES`` at 16, the smallest value that the Chejura-PRU
-requirements allow, synthesis gives 82,337 standard cells and 19,828 flops
-(full-11, the table below). The
+requirements allow, synthesis gives 82,246 standard cells and 19,828 flops
+(full-12, the table below). The
 estimate of about 50,000 cells in the requirements is replaced by a planned
 size of about 82,000 cells after synthesis and about 92,000 in the final
 layout. Both are within the locked plan of 100,000. Trial synthesis of an
@@ -1312,20 +1312,16 @@ from a bank to the fault log's input stage is split by a BUFx4f, which the
 pulls place halfway, because an AND5x2 alone leaves the far end of that wire
 over the slew limit.
 
-The count on full-9's final layout (runs/eco-full9.rst) is the following.
+The count on full-12's final layout (runs/eco-4.rst) is the following; the
+edit takes no spare there.
 
 ==================  ======  ======  =========  ===  =====
 Cells               Bank 0  Bank 1  Fault log  APB  Total
 ==================  ======  ======  =========  ===  =====
-added               61      59      3          2    125
-spares reconnected  0       6       0          0    6
+added               64      60      11         2    137
+spares reconnected  0       0       0          0    0
 moved               0       0       0          0    0
 ==================  ======  ======  =========  ===  =====
-
-The fault log's part has grown since full-9 by the head register's next-state
-term (eight cells): on full-12's final layout (RTL 0d993c8) the edit adds
-137 cells and takes no spare (runs/eco-4.rst); without that term it adds 129
-on the same base's global-route database (runs/eco-trial-grt12.rst).
 
 The specification's limit of 150 applies to the cells added and moved, which
 ``signoff/pru_eco.toml`` bounds as the goal ``eco_instances``. Its

@@ -90,8 +90,17 @@ Timing, run alone beside it (``--only parasitics,slack -j 4``)::
     PASS  slack        48 of 48 items passed, 723 s
     figures: period_ns=1 setup_slack_ns=0.00523 hold_slack_ns=0.006922
 
+Cells by unit
+-------------
+
+The ECO's instances in the final netlist, counted by their name's prefix (``eco_b0``,
+``eco_b1``, ``eco_log``, ``eco_apb``): bank 0 64, bank 1 60, fault log 11, APB 2, 137 in
+all, none of them a spare.
+
 Status
 ------
 
-The project checks of the ECO layout (``make -k FLOW_VARIANT=base eco-check-final
-eco-scan-shift eco-views eco-shift-hold``) and its whole sign-off run are not made.
+The whole sign-off run of this final layout ended SIGNOFF PASS with 30 checks passing, and
+its project checks (``make eco-check-final``, ``make eco-scan-shift``, ``make eco-views``
+and ``make eco-shift-hold``) passed, all inside ``make signoff`` at commit 15ba02b
+(runs/signoff-12.rst).

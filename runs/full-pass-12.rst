@@ -135,5 +135,8 @@ scan-shift``::
 Status
 ------
 
-The whole sign-off run of full-12 was not made in this session, so the base is not signed at
-this RTL; the low-credit revision is not laid out on it yet.
+The layout, rebuilt from synthesis with the same figures (runs/eco-4.rst, Base), is signed:
+its whole sign-off run ended SIGNOFF PASS with 29 checks passing inside ``make signoff`` at
+commit 15ba02b, with the clocks check passing (port registers 40.6 ps at SS, clock-pin slew
+54.98 ps at TT), and the project checks passed in the same target (runs/signoff-12.rst). The
+low-credit revision laid out on it is eco-4 (runs/eco-4.rst).

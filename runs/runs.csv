@@ -71,6 +71,6 @@ eco-3,ef87d22 + eco patch,16,ECO route clean in 29 min 02 s; threshold fix 6 swa
 full-11,ef87d22,16,whole sign-off FAIL at commit fd30a29 (clocks: port registers 97.0 ps from the mean and clock-pin slew 71.07 ps at TT; ir: VSS 2.73%); make shift-hold passes with the views mend,11.37,,7.77,0,0,93242,37118,52.7,full-pass-11.rst
 eco-3,ef87d22 + eco patch,16,project checks pass; whole sign-off FAIL at commit fd30a29 on the base items (clocks and ir),10.80,,7.35,0,0,93366,,52.8,eco-3.rst
 full-11 clock fix,ef87d22,16,clock fix (59 cells) and route clean in 32 min 17 s; whole sign-off FAIL at commit d473456 (clock-pin slew 64.21 ps at TT on 23 pins; SE pin slew 325.4 ps at FF on 7 pins); port registers 46.5 ps and drop 2.30% pass,11.25,,4.90,0,0,93242,37118,52.7,full-pass-11.rst
-full-12,0d993c8,16,"clock fix (commit fa463ce: 152 gates sized in place, 22 leaf buffers moved) and route clean in 28 min 10 s; sign-off parasitics slack electrical power ir pass run alone (drop 2.09%/2.33%); clocks check stopped unfinished; whole run not made; shift-hold check-final scan-shift pass",3.82,,6.86,0,0,93433,,52.8,full-pass-12.rst
+full-12,0d993c8,16,"clock fix (commit fa463ce: 152 gates sized in place, 22 leaf buffers moved) and route clean in 28 min 10 s; whole sign-off SIGNOFF PASS (29 passed) in make signoff at commit 15ba02b (signoff-12.rst); project checks pass",3.83,,6.86,0,0,93433,,52.8,full-pass-12.rst
 eco-trial-grt12,0d993c8 + eco patch,16,"ECO stage alone on full-12's global-route database: stage of commit 42adcf6 gives eco_instances 129 and fails equiv (head_record[61]) and gatesim (3 tests), stage of commit 2290cdc gives 137 and passes equiv 6/6 and gatesim 24/24",,,,,,,,,eco-trial-grt12.rst
-eco-4,0d993c8 + eco patch,16,"ECO stage of commit 2290cdc on full-12 rebuilt: 137 cells added, none moved; route clean in 30 min 13 s; threshold fix 9 swaps; equiv 6/6, frozen 6/6, gatesim 24/24, parasitics and slack pass on the final layout run alone; whole sign-off and project checks not made",5.23,,6.92,0,0,,,,eco-4.rst
+eco-4,0d993c8 + eco patch,16,"ECO stage of commit 2290cdc on full-12: 137 cells added, none moved; route clean in 30 min 13 s; threshold fix 9 swaps; whole sign-off SIGNOFF PASS (30 passed) in make signoff at commit 15ba02b (signoff-12.rst); project checks pass",5.23,,6.92,0,0,93570,,52.8,eco-4.rst
