@@ -954,13 +954,12 @@ clock-pin slew and port-register skew passed full-9's sign-off by 0.1 ps and
 1.7 ps. Only the resized cells may move in legalization, with one site of
 padding each, the nets on a changed cell are routed again, and the detailed
 route again runs in a process of its own (``5_7_lastroute``). The margin
-covers the new routes of the changed nets, which cost up to 10.2 ps in the
-first version of the stage. That version sized with ``repair_timing``, which
-estimates each net that it changes from placement: it read +15.4 ps where the
-kept extraction read -0.86 ps for the same cells and sign-off read -5.0 ps
-after the route. On full-9's repaired layout the stage makes 68 swaps and reads
-+15.79 ps, and sign-off reads +9.6 ps at SS after the route of the 177 changed
-nets, so the new routes took about 6.2 ps of the margin (runs/lastfix-9.rst).
+covers the new routes of the changed nets, which took about 6 ps of it on
+full-9 (runs/lastfix-9.rst). The cells are judged on the kept extraction, not
+by ``repair_timing``, which estimates each net that it changes from placement
+and read +15.4 ps where the kept extraction read -0.86 ps for the same cells.
+On full-12's repaired layout the stage makes 101 swaps, from -6.36 ps to
++8.22 ps on that extraction (runs/full-pass-12.rst).
 
 The clock fix (``5_8_clockfix``) then works on the last route's layout and its
 own extraction (the extraction rules that sign-off reads, read for every corner
@@ -987,7 +986,10 @@ moved cell on its old wires and takes no placement estimate of a single net,
 so the stage moves no clock gate: a master swapped in place is timed rightly
 there. It adds and removes no cell, legalizes only the cells that it changes
 or moves, and routes the changed nets again in a process of its
-own (``5_9_clockroute``).
+own (``5_9_clockroute``). On full-12 it sized 152 clock-net drivers, moved 22
+leaf buffers and re-hung no leaf, and sign-off then read the port registers
+within 40.6 ps of the mean, clock-pin slew at 54.98 ps at TT and 2.33% of drop
+on ``VSS`` (runs/signoff-12.rst).
 
 
 Budgets
@@ -996,7 +998,7 @@ Budgets
 =========================  ====================================================================
 Item                       Budget
 =========================  ====================================================================
-standard cells             about 80,000 after synthesis and 89,000 in the final layout, with 16
+standard cells             about 82,000 after synthesis and 92,000 in the final layout, with 16
                            miss entries (see Size)
 flops                      about 19,650, of which 7,168 hold payloads (data queues 4,096, replay
                            data places 2,048, W and skid registers 1,024)
