@@ -38,9 +38,14 @@ sign-off runs that `make signoff` makes (at commit 15ba02b, runs/signoff-12.rst)
   copies, the four-state reset simulation and the proofs, of which
   `pending_reread` stays open (open items).
 
+The signed layouts carry the data queue's full condition and the APB side's
+view of the core reset (RTL freeze, below) and the ECO stage that changes a
+low-credit record's kind at each use of the log queue's head (specification,
+Layout ECO).
+
 `make signoff` took 1 h 17 min there, with both layouts already built from
-files identical to this commit's (every stage's input hashes unchanged). From a clean checkout it first builds them: the base took
-4 h 23 min from synthesis and the ECO 55 min on this machine (runs/eco-4.rst),
+files of the same content (every stage's input hashes unchanged). From a clean
+checkout it first builds them: the base took 4 h 23 min from synthesis and the ECO 55 min on this machine (runs/eco-4.rst),
 so the whole target takes about 6 h 35 min. Release 1.0 is not made while
 `pending_reread` stands in signoff/pending. Every ECO and repair stage in the
 tree is a stage of the signed layouts, so no script or patch of an earlier
