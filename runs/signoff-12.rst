@@ -123,6 +123,14 @@ The chain lengths of both final netlists are 1,233 flops (chain 0, inverted), 1,
 Records
 -------
 
-Each revision's whole run was then made once more with ``--record`` (``--out``
-build/signoff/pru-record and build/signoff/pru_eco-record) to renew runs/signoff.csv from
-these layouts (below).
+Each revision's whole run was then made once more with ``--record`` (``signoff run
+signoff/pru.toml -D variant=base -j 6 --record --out build/signoff/pru-record`` and
+``signoff run signoff/pru_eco.toml -j 6 --record --out build/signoff/pru_eco-record``, side
+by side, 11:27 to 12:32)::
+
+    SIGNOFF PASS pru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pru_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Their figures are those of the runs above to the last digit, and they renewed every row of
+runs/signoff.csv but the unchanged ones (the base's were full-11's, the low-credit revision's
+eco-3's, with ``eco_instances`` 137 of eco-4).
